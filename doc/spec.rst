@@ -1,0 +1,676 @@
+citadel-sic specification
+=========================
+
+citadel-sic is a soft interference canceller for a 16-layer massive-MIMO
+uplink. It runs block-Jacobi MMSE parallel interference cancellation: the
+16x16 Gram matrix is split into four 4-layer blocks, each block is handled by
+one cluster, and an exchange hub turns the clusters' extrinsic LLRs into soft
+estimates for the next inner iteration. The engine runs 1 to 4 damped inner
+iterations (3 nominal) and is warm-started from the priors of the previous
+decoder pass.
+
+The block is built in ASAP7 at 983.04 MHz (1,017 ps), eight times the
+122.88 Msps sample rate. It is one of six engines that together serve one
+100 MHz carrier at 30 kHz subcarrier spacing.
+
+This document is the specification. The port and register tables are in
+the interface description, and the review findings in the design review
+table.
+
+Structure
+---------
+
+The design has two hardened partitions and a top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``sic_cluster``
+     - ``u_cluster0`` (NW, R0), ``u_cluster1`` (SW, MX), ``u_cluster2``
+       (NE, MY), ``u_cluster3`` (SE, R180)
+     - Gram SRAM pair, matched-filter SRAM, four complex MAC lanes,
+       estimate register file, demapper, two configuration banks
+   * - ``sic_hub``
+     - ``u_hub``
+     - priors SRAM pair, warm-start SRAM pair, 16 soft-map units with
+       damping, output select, egress tap
+   * - ``sic_top``
+     - top
+     - ingress demux, sequencer, egress packer, APB register file with
+       its synchronizers, port register slices, exchange and command
+       stations, reset synchronizers
+
+Cluster ``c`` handles layers ``4c`` to ``4c+3``. All four clusters are one
+netlist: a cluster does not know its index, and the top and the hub do
+every per-cluster selection.
+
+Rate and schedule
+-----------------
+
+A carrier of 273 resource blocks has 3,276 subcarriers and 28,000 symbols
+per second, so each of six engines handles 15.3 M subcarrier-symbols per
+second, one every 64.3 cycles. We schedule one subcarrier-symbol every 48
+cycles at three iterations, which leaves 25% for batch changes and
+back-pressure.
+
+Batches
+~~~~~~~
+
+A batch is 96 subcarriers (8 resource blocks) of one OFDM symbol. A batch
+that the carrier leaves short must be padded to 96 subcarriers by the
+sources on ``in_`` and ``prior_``, and the decoder discards the LLRs of the
+padding. At 48 cycles a subcarrier the padded rate still leaves 62.7 - 48
+cycles a subcarrier to spare.
+
+Batch ``b`` uses Gram bank ``b mod 2``, matched-filter half ``b mod 2`` and
+configuration bank ``b mod 2`` in every partition. Batch numbers count from
+0 after each core reset.
+
+Slots
+~~~~~
+
+A slot is 16 cycles. In every slot each cluster runs one subcarrier through
+one iteration, or runs an empty slot.
+
+- Cycles 0 to 11 cancel: the cluster reads one Gram word (column ``j`` of
+  its 4x12 off-diagonal block) in each cycle and multiplies it by
+  estimate ``j``.
+- Cycles 12 to 15 apply the block inverse to the residual of the previous
+  slot: the cluster reads one inverse word (column ``k`` of the 4x4
+  inverse) in each cycle and multiplies it by residual ``k``.
+
+The slot timer runs freely from the release of the core reset, and the
+sequencer issues one slot command every 16 cycles. A slot with no work is
+empty. An empty slot still applies the pending inverse, so the last
+subcarrier before a gap is not held back.
+
+Work items and groups
+~~~~~~~~~~~~~~~~~~~~~
+
+A work item is one subcarrier at one iteration. Four subcarriers are in
+flight (D = 4). For iterations ``K`` the items of group ``g`` (subcarriers
+``4g`` to ``4g+3``) are issued in this order::
+
+   (4g, 1) (4g+1, 1) (4g+2, 1) (4g+3, 1)
+   (4g, 2) ...                 (4g+3, 2)
+   ...
+   (4g, K) ...                 (4g+3, K)
+
+and the next group follows. Subcarrier ``4g+p`` has position ``p``, which is
+also its entry in the cluster's estimate register file. Resource-block
+boundaries fall on group boundaries (12 subcarriers are three groups).
+
+The sequencer plans each slot four slots ahead. When it plans slot ``n+4``
+it takes the next item if the item may start and otherwise plans an empty
+slot, and the sequence then waits. Two rules make an item wait:
+
+- The first item of a group starts only when its batch's four Gram sets are
+  loaded, the matched-filter vectors of its four subcarriers are loaded,
+  and the priors of its four subcarriers are loaded and soft-mapped.
+- An item at the last iteration starts only when the egress has room for
+  its record (egress credit, taken when the slot is planned).
+
+Iteration ``k+1`` of a subcarrier therefore starts at least 64 cycles after
+iteration ``k``, exactly 64 cycles when nothing waits.
+
+Loop budget
+~~~~~~~~~~~
+
+The estimates that iteration ``k`` produces must be in the cluster's
+estimate register before iteration ``k+1`` reads them, 64 cycles after the
+slot start. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Slot start (command at the cluster port) to LLR output register
+       (``UP_LAT``)
+     - 46
+   * - LLR output register to estimate register (exchange round trip)
+     - 8 (bound 9)
+   * - Estimate register to the first read of the next iteration
+     - 10 spare
+
+``UP_LAT`` is fixed: ``up_valid`` is high at the cluster port exactly 46
+cycles after the cycle in which ``cmd_valid`` of that slot was high at the
+cluster port. The cluster pipeline takes about 38 cycles and pads the rest,
+so stages can be added for timing without a schedule change.
+
+Exchange round trip
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - 0
+     - LLR output register
+     - cluster port
+   * - 1
+     - up station
+     - top channel
+   * - 2
+     - hub input register
+     - hub port
+   * - 3
+     - prior add
+     - hub
+   * - 4
+     - soft map, stage 1
+     - hub
+   * - 5
+     - soft map, stage 2, and damping
+     - hub
+   * - 6
+     - output register with the 12-layer select
+     - hub port
+   * - 7
+     - down station
+     - top channel
+   * - 8
+     - estimate register
+     - cluster port
+
+The round trip is 8 cycles against the bound of 9. If ``up_valid`` is high
+at the cluster ports in cycle ``T``, ``dn_valid`` is high at the hub port in
+cycle ``T+6`` and at the cluster ports in cycle ``T+7``, and the estimate
+register loads at the end of cycle ``T+7``. The top measures the round trip
+of every slot that ran and was not at its last iteration, from cluster 0's
+``up_valid`` to the last of clusters 1 to 3's estimate register loads
+(``RT`` register). The bench reads it.
+
+Algorithm and number formats
+----------------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat_n(x)`` clamps ``x`` to
+``[-2^(n-1), 2^(n-1)-1]``. Products and sums are exact before a shift or a
+clamp. The Python reference model is the executable form of this section.
+
+Words
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Width
+     - Contents
+   * - Gram word
+     - 128
+     - field ``i`` (row ``i``, bits ``32i+31:32i``): real ``[31:20]``,
+       imaginary ``[19:8]``, both signed, ``|G|^2`` ``[7:0]`` unsigned
+   * - Inverse word
+     - 128
+     - field ``i`` (row ``i``): real ``[31:20]``, imaginary ``[19:8]``,
+       LLR scale ``[7:0]`` unsigned
+   * - Matched-filter word
+     - 128
+     - field ``i`` (layer ``4c+i``, bits ``32i+31:32i``): real ``[31:16]``,
+       imaginary ``[15:0]``, both signed
+   * - Estimate
+     - 28
+     - mean real ``[27:18]``, mean imaginary ``[17:8]``, both signed,
+       variance ``[7:0]`` unsigned
+   * - LLR set
+     - 36
+     - six signed 6-bit LLRs, LLR ``m`` at ``[6m+5:6m]``: ``m`` = 0, 1, 2 are
+       bits 0, 1, 2 of the real part, ``m`` = 3, 4, 5 those of the imaginary
+       part. 16-QAM leaves ``m`` = 2 and 5 at zero.
+   * - LLR word (cluster to hub)
+     - 144
+     - layer ``4c+i`` at ``[36i+35:36i]``
+   * - Estimate word (hub to cluster)
+     - 336
+     - other layer ``j`` at ``[28j+27:28j]``
+   * - Subcarrier record (priors and LLR egress)
+     - 576
+     - layer ``l`` at ``[36l+35:36l]``; beat ``t`` of 9 carries
+       ``[64t+63:64t]``
+   * - Estimate record (hub)
+     - 448
+     - layer ``l`` at ``[28l+27:28l]``, padded to 512 bits (4 words)
+
+The other layers of cluster ``c`` are the 12 layers outside ``4c`` to
+``4c+3`` in increasing order, numbered ``j`` = 0 to 11. Gram column ``j``
+and estimate ``j`` refer to the same layer.
+
+Symbols are scaled so that the 64-QAM levels per dimension are
+``{±1, ±3, ±5, ±7} x 64`` and the 16-QAM levels ``{±1, ±3} x 128``. A
+positive LLR favours bit value 0. The bit labels are Gray: bit 0 is the
+sign, bit 1 selects the outer pair of levels, bit 2 (64-QAM) the outer level
+of a pair.
+
+Cancellation (cluster, cycles 0 to 11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For row ``i`` of the cluster, with ``G(i,j)`` from Gram word ``j`` of the
+subcarrier's resource block, estimate ``j`` = ``(xr, xi, v)``::
+
+   acc_r(i) = sum_j  Gr(i,j)*xr(j) - Gi(i,j)*xi(j)
+   acc_i(i) = sum_j  Gr(i,j)*xi(j) + Gi(i,j)*xr(j)
+   q(i)     = sum_j  G2(i,j)*v(j)
+   r(i)     = sat_16(z(i) - (acc(i) >>> 7))        per component
+
+``z(i)`` is field ``i`` of the subcarrier's matched-filter word. ``q`` is at
+most 780,300 and needs 20 bits.
+
+Block inverse and demapping (cluster, cycles 12 to 15 of the next slot)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A(i,k)`` from inverse word ``k`` and ``s(i)``, the LLR scale of row
+``i``, from field ``i`` of inverse word ``i``::
+
+   y_r(i) = sum_k  Ar(i,k)*r_r(k) - Ai(i,k)*r_i(k)
+   y_i(i) = sum_k  Ar(i,k)*r_i(k) + Ai(i,k)*r_r(k)
+   e(i)   = sat_12(y(i) >>> 10)                    per component
+   w(i)   = max(0, s(i) - (q(i) >>> 12))
+
+For each component ``e`` (12-bit) of layer ``i``::
+
+   L0 = e
+   L1 = 256 - |e|
+   L2 = 128 - ||e| - 256|        (64-QAM only, else 0)
+   llr_m = sat_6((L_m * w(i)) >>> 10)
+
+The same ``L1`` serves both modulations because the 16-QAM unit is twice
+the 64-QAM unit.
+
+Soft map (hub)
+~~~~~~~~~~~~~~
+
+The hub adds the priors to the extrinsic LLRs, ``lam_m = ext_m + prior_m``
+(7 bits, exact), and maps each layer. The warm start maps the priors alone,
+``lam_m = prior_m``. With ``a = min(|lam|, 63)`` and the table
+``T[a] = round(127 * tanh(a / 8))`` (an LLR unit is a quarter nat), each
+bit gets ``t_m = sign(lam_m) * T[a]``, from -127 to 127. Per component, with
+``t0, t1, t2`` the bits of that component:
+
+64-QAM::
+
+   inner = 256 - t2
+   m1    = 512 - ((t1 * inner) >>> 7)
+   mean  = (t0 * m1) >>> 8
+   e2    = (344064 - 8 * t1 * inner - 512 * t2) >>> 2
+
+16-QAM::
+
+   m1    = 256 - t1
+   mean  = (t0 * m1) >>> 7
+   e2    = (640 - 4 * t1) << 7
+
+and for both::
+
+   var_c = max(0, e2 - mean*mean)
+   v     = min(255, (var_real + var_imag) >>> 10)
+
+The mean is 10 bits (at most 443). A layer with zero priors maps to mean 0
+and variance 168 (64-QAM) or 160 (16-QAM), which is the cold start of a
+first decoder pass.
+
+Damping (hub)
+~~~~~~~~~~~~~
+
+With ``beta`` from 0 to 16, for each of mean real, mean imaginary and
+variance::
+
+   x_new = x_old + ((beta * (x_map - x_old)) >>> 4)
+
+``x_old`` is the estimate that the iteration just used.
+
+Iteration sequence
+~~~~~~~~~~~~~~~~~~
+
+For one subcarrier of a batch with ``K`` iterations:
+
+1. When its priors arrive, the hub writes the warm start ``X1 = map(prior)``
+   into the warm-start store.
+2. Iteration 1 runs on ``X1``, which the hub sends before the first slot.
+3. After iteration ``k < K`` the hub computes
+   ``X(k+1) = damp(X(k), map(ext(k) + prior))``, writes it back in place and
+   sends it to the clusters.
+4. After iteration ``K`` the clusters' LLRs ``ext(K)`` go to the egress as
+   the subcarrier record. The hub writes nothing back.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration is the modulation of each layer (16-QAM or 64-QAM),
+``beta`` and the number of iterations ``K`` (1 to 4). Each partition holds
+two configuration banks. Batch ``b`` is bound to bank ``b mod 2`` when the
+first beat of its priors reaches the hub: the sequencer then writes the
+newest configuration that the APB side has delivered into that bank of
+every partition, and the beat waits until the bank has drained (no slot of
+batch ``b-2`` is left in any pipeline). The warm start, every slot and the
+egress of batch ``b`` use that bank. A configuration written during traffic
+therefore takes effect at the first batch whose priors start after the
+transfer.
+
+Cluster
+-------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Addresses
+     - Contents
+   * - Gram bank 0 and 1
+     - ``16*rb + col``, ``rb`` 0 to 7, ``col`` 0 to 11 Gram columns, 12 to
+       15 inverse columns (128 of 256)
+     - one Gram set: both blocks of 8 resource blocks
+   * - Matched filter
+     - ``128*h + sc``, ``h`` the half, ``sc`` 0 to 95 (192 of 256)
+     - one word per subcarrier, double-buffered
+
+Every SRAM is a ``fakeram_256x128`` behind the ``sic_sram`` wrapper. Reads
+have priority over loads in the same SRAM. A load that meets a read waits in
+a one-entry buffer and is written in the next cycle without a read. The
+ingress order below guarantees that the buffer is empty whenever a new load
+arrives.
+
+Timing path
+~~~~~~~~~~~
+
+The Gram read data is captured in a register at the SRAM pins, then copied
+into one register for each lane, because the broadcast to four lanes right
+after the 218 ps access is the cluster's main timing hazard.
+
+Lanes
+~~~~~
+
+Lane ``i`` handles row ``i``: the cancellation of cycles 0 to 11 and the
+inverse of cycles 12 to 15 share its multipliers. ``LANES`` is 4. At 3 lanes
+a slot takes 22 cycles, a subcarrier-symbol 66 and the chip would need more
+engines, so 3 lanes are not built.
+
+Hub
+---
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Addresses
+     - Contents
+   * - Priors 0 and 1
+     - word ``i`` (0 to 4) of subcarrier ``sc``: ``w = 5*sc + i``, SRAM
+       ``w mod 2``, address ``w div 2`` (240 of 256 each)
+     - the subcarrier record, padded to 640 bits
+   * - Warm start 0 and 1
+     - word ``i`` (0 to 3): SRAM ``i mod 2``, address ``2*sc + i div 2``
+       (192 of 256 each)
+     - the estimate record
+
+Records are padded so that no SRAM word holds two subcarriers, because
+``fakeram_256x128`` has no write mask. The priors store holds one batch.
+Subcarrier ``sc`` of batch ``b+1`` may be written once the last iteration of
+subcarrier ``sc`` of batch ``b`` has read its priors, so ``prior_ready``
+follows the reader. The warm-start store follows the same rule.
+
+Within one slot the exchange makes at most 5 priors reads, 4 warm-start
+reads and 4 warm-start writes. The soft-map units serve the exchange in one
+cycle of the slot, and map arriving priors in the others.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+``in_`` carries bursts, each a header word followed by data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Header
+     - Data words
+   * - Gram set for cluster ``c``
+     - ``[127:124]`` = 1, ``[121:120]`` = ``c``, other bits 0
+     - 128, word ``a`` to address ``a`` of the batch's Gram bank
+   * - Matched filter
+     - ``[127:124]`` = 2, other bits 0
+     - 384, word ``n`` for subcarrier ``n div 4`` of cluster ``n mod 4``
+
+A batch on ``in_`` is the Gram sets of clusters 0, 1, 2 and 3, then the
+matched-filter burst. A header that is not the one expected next sets
+``ERR.header`` and is dropped. The matched-filter order gives each cluster
+at most one word in four cycles, so its load buffer always empties.
+
+``in_ready`` is low at a header while the target is still in use: Gram bank
+``b mod 2`` until the first slot after batch ``b-2``'s last item has applied
+its inverse, matched-filter half ``b mod 2`` until batch ``b-2``'s last item
+has read it. Within a burst ``in_`` takes one word a cycle. The two west
+clusters have their own ``wr_`` buses. One shared bus crosses north of the
+hub and splits to the two east clusters.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer plans slots and issues commands on ``cmd_`` to the clusters
+and the hub, with the same number of stations to each, so that all
+partitions see a command in the same cycle. It also binds batches to
+configuration banks and counts egress credit in records (4 records of 9
+beats).
+
+Egress
+~~~~~~
+
+The egress holds 4 subcarrier records (36 beats). For each last-iteration
+slot it takes the four LLR words from the hub's ``eg_`` tap and sends the
+record as 9 beats on ``llr_``, beat 0 first. A record's credit returns when
+its last beat leaves.
+
+Port slices
+~~~~~~~~~~~
+
+``in_``, ``prior_`` and ``llr_`` each pass a register slice with a skid
+entry beside the pins, so that every partition port faces a top register in
+its channel and no partition budget carries a cross-die wire.
+
+Registers and clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB register file runs on ``pclk``. One toggle handshake carries the
+configuration from ``pclk`` to ``clk`` and the status back. The ``pclk``
+side starts a transfer whenever the previous one has been acknowledged, so
+transfers run continuously: it captures the registers into a snapshot that
+does not change until the acknowledge, and toggles the request. The core
+side, on a synchronized request edge, loads the snapshot as the newest
+configuration, captures its status into a snapshot and toggles the
+acknowledge. The ``pclk`` side loads the status on the synchronized
+acknowledge edge. A transfer takes about 4 ``pclk`` cycles.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously by its own
+two-flop synchronizer, built from flops with an asynchronous reset that stay
+out of the scan chains. Datapath registers have no reset. Control registers
+take a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Ports closed
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - ``in_ready``, ``prior_ready``, ``llr_valid`` low from the edge on
+       which it asserts until 4 cycles after its synchronizer releases
+     - core domain: every stream, SRAM content, batch and slot state is
+       dropped; configuration banks are empty
+   * - ``presetn``
+     - 2 ``pclk`` cycles
+     - ``pready`` low while asserted and until its synchronizer releases
+     - APB registers return to their defaults; the engine runs on
+
+``rst_n`` is the reset of the core domain, which the channel-estimation
+source and the decoder share. After it every stream restarts at the start
+of a batch: the Gram set of cluster 0 on ``in_``, subcarrier 0, beat 0 on
+``prior_`` and ``llr_``. A partial burst or record in flight is dropped, and
+so are all earlier batches. The synchronized core reset is piped to the
+partitions through two stages, and the stream ports stay closed until the
+last stage has released and the first configuration transfer after the
+reset has arrived. The configuration transfer runs continuously, so the
+core always gets the APB registers' configuration again after ``rst_n``
+alone.
+
+``presetn`` alone returns the registers to their defaults. Batches that are
+already bound keep their banks. The next batch is bound to the defaults,
+since those are what the registers then hold. The handshake recovers from a
+reset on either side in mid-transfer: a request edge made by a reset
+delivers the unchanged snapshot, and a transfer lost to a core reset is
+followed by the next one.
+
+Scan
+----
+
+``scan_en`` selects shift. Each partition has four chains and the top four
+(three on ``clk``, one on ``pclk``). Chains never mix clocks, so no lockup
+latches are needed. No chain ends on a synchronizer's first stage, and the
+synchronizers' asynchronous-reset flops are not scanned. Top ``scan_in`` and
+``scan_out`` bits 0 to 3 are the top's chains, 4 to 7 the hub's and
+``8+4c`` to ``11+4c`` cluster ``c``'s. In ``shift`` mode both clocks run at
+100 MHz.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1.017 ns
+     - 10 ns
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, hold also at FF.
+Uncertainty is 30 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay
+   * - ``in_``
+     - 410 ps (abutted neighbour)
+   * - ``prior_``, ``llr_``
+     - 510 ps (decoder across a channel)
+   * - APB
+     - 4.5 ns each way
+
+Partition ports are registered on both sides. Their budgets start at half
+the period each way and are tuned from placed timing, and flat timing
+across both levels checks them.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as it is high. Ingress pins are on
+the west edge, priors and LLR pins on the east edge, APB and both clocks on
+the north edge. A square keep-out for the chip's droop detector and process
+monitor, one sixth of the die width on a side, is centred 40% of the width
+from the west edge and 35% of the height from the north edge. It holds no
+cells and no M1 to M7 routing, with a 2 um halo.
+
+::
+
+   north: APB, clk, pclk
+   +-----------------------------------------------------------+
+   |              APB regs, sequencer    (routing band)        |
+   |  u_cluster0 |  . . . .            +-------+ u_cluster2 |e |
+   |  NW, R0     | keep-out            | u_hub | NE, MY     |g |
+   |             |  (+2 um)            |       |            |r | east:
+   |-------------+---------------------|       |------------|e | priors,
+   | ingress  |  u_cluster1            |       | u_cluster3 |s | LLRs
+   | pocket   |  SW, MX                +-------+ SE, R180   |s |
+   |                                     (routing band)        |
+   +-----------------------------------------------------------+
+   west: ingress
+
+- All four clusters use one abstract with every signal pin in one window
+  on its east edge (in R0) toward its south end. In R0, MX, MY and R180 the
+  window lands next to the hub's mid-height.
+- ``u_cluster0`` keeps to the NW corner and reaches the hub through the gap
+  south of the keep-out. It is the cluster farthest from the hub, and its
+  stations set the exchange wire length.
+- ``u_cluster1`` sits one channel from the hub below the keep-out, which
+  leaves a pocket at the SW corner for the ingress demux.
+- The hub stands between the keep-out and the east clusters, with its
+  priors SRAM pair at one end, its warm-start pair at the other and the
+  soft-map datapath between its west and east pin edges. It stops about
+  20 um short of the north and south edges, and those two bands carry every
+  east-west top route (the shared ``wr_`` bus, ``cmd_``, ``cfg_``, the
+  clock) with their repeaters.
+- Channels between partitions are at most 12 um wide. Stations sit in the
+  channel beside each cluster's pin window, the APB register file and the
+  sequencer above the keep-out near the north pins, and the egress packer
+  and the ``prior_`` and ``llr_`` slices in a strip about 16 um wide along
+  the east edge.
+
+Signal layers are M1 to M5 in the cluster, M1 to M6 in the hub and M1 to M7
+at the top. M8 and M9 carry power only.
+
+First-cut sizes
+~~~~~~~~~~~~~~~
+
+These are the planned figures at 0.12 um2 a cell. They are replaced by the
+figures of the first synthesis in the sizes table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Cluster
+     - 2,760 um2 of cells + 3 x 1,404 um2 SRAM at 54% = 12,900 um2,
+       about 99 x 130 um
+   * - Hub
+     - 2,160 um2 + 4 x 1,404 um2 at 46% = 16,900 um2, about 69 x 245 um
+   * - Die
+     - about 406 x 290 um
+   * - Keep-out
+     - 67.7 um square + 2 um halo
+   * - Pins
+     - cluster about 670 on a 130 um edge (M4); hub about 2,630 on two
+       245 um edges (M4, M6)
+
+Clock and power
+---------------
+
+``clk`` enters at the north edge above the hub. The top tree runs down the
+channels on both sides of the hub to each partition's clock pin and to the
+stations, and is balanced against the partitions' own insertion delay from
+their timing models. SRAM clock pins join the register tree.
+
+Each partition's grid ends on its top signal layer with its supply pins
+there. The top joins them from the layer above and runs an M7, M8 and M9
+mesh. IR drop is analysed with feed points on M9 at a 50 um bump pitch. The
+3% static IR budget is shared: 2.4% at the top and 0.6% inside each
+partition, with 1.5 mW for each SRAM.
+
+Threshold voltages: LVT first (flops and clock buffers), RVT where slack
+allows, SLVT only by repair, at most 32% of cells at every level.
