@@ -244,9 +244,9 @@ and estimate ``j`` refer to the same layer.
 
 Symbols are scaled so that the 64-QAM levels per dimension are
 ``{±1, ±3, ±5, ±7} x 64`` and the 16-QAM levels ``{±1, ±3} x 128``. A
-positive LLR favours bit value 0. The bit labels are Gray: bit 0 is the
-sign, bit 1 selects the outer pair of levels, bit 2 (64-QAM) the outer level
-of a pair.
+positive LLR favours bit value 0. The bit labels are Gray: bit 0 is 1 for
+the negative levels, bit 1 is 1 for the outer levels (±5 and ±7 in 64-QAM,
+±3 in 16-QAM), and bit 2 (64-QAM only) is 1 for ±1 and ±7.
 
 Cancellation (cluster, cycles 0 to 11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +266,8 @@ Block inverse and demapping (cluster, cycles 12 to 15 of the next slot)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``A(i,k)`` from inverse word ``k`` and ``s(i)``, the LLR scale of row
-``i``, from field ``i`` of inverse word ``i``::
+``i``, from field ``i`` of inverse word ``i`` (the other scale fields are
+ignored and should be 0)::
 
    y_r(i) = sum_k  Ar(i,k)*r_r(k) - Ai(i,k)*r_i(k)
    y_i(i) = sum_k  Ar(i,k)*r_i(k) + Ai(i,k)*r_r(k)
@@ -289,7 +290,8 @@ Soft map (hub)
 The hub adds the priors to the extrinsic LLRs, ``lam_m = ext_m + prior_m``
 (7 bits, exact), and maps each layer. The warm start maps the priors alone,
 ``lam_m = prior_m``. With ``a = min(|lam|, 63)`` and the table
-``T[a] = round(127 * tanh(a / 8))`` (an LLR unit is a quarter nat), each
+``T[a] = round(127 * tanh(a / 8))`` (an LLR unit is a quarter nat, and no
+entry is a rounding tie), each
 bit gets ``t_m = sign(lam_m) * T[a]``, from -127 to 127. Per component, with
 ``t0, t1, t2`` the bits of that component:
 
@@ -311,7 +313,8 @@ and for both::
    var_c = max(0, e2 - mean*mean)
    v     = min(255, (var_real + var_imag) >>> 10)
 
-The mean is 10 bits (at most 443). A layer with zero priors maps to mean 0
+A 16-QAM layer ignores ``m`` = 2 and 5. The mean is 10 bits, from -444 to
+443, because the shifts round down. A layer with zero priors maps to mean 0
 and variance 168 (64-QAM) or 160 (16-QAM), which is the cold start of a
 first decoder pass.
 

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was read against the requirements in two rounds, each hunting
+faults that could be shown with a worked case. Every fault below was fixed
+in the plan before the RTL was written. The last column names the bench
+run or flow run that covers the case. Bench runs are named by their
+``+test=`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - Egress credit taken per group (36 beats) from an egress of about 16
+       beats: the first group never starts. With credit per group and a
+       36-beat egress, a group waits for the previous one to drain and a
+       subcarrier-symbol takes 56 to 60 cycles.
+     - Credit of one record (9 beats) taken when a last-iteration slot is
+       planned, an empty slot otherwise, egress of 4 records (36 beats).
+     - ``workload`` reports ``sc_symbol_cycles``; ``backpressure`` throttles
+       ``llr_ready`` and checks that nothing is lost or duplicated
+   * - R2
+     - serious
+     - A warm-start store holding the previous batch's final estimates
+       starts a later decoder pass from another batch's estimates.
+     - The warm start is the soft map of the batch's own priors, made in the
+       hub as they arrive. Zero priors give a cold start.
+     - ``priors``: consecutive batches with different and all-zero priors
+   * - R3
+     - serious
+     - The first slot of a batch cancels from the new Gram bank but applies
+       the previous batch's inverse. With one bank per slot the last
+       subcarrier of a batch takes the wrong inverse, or the ingress
+       overwrites the old bank before its inverse is read.
+     - Slot commands carry the cancel bank and the inverse bank separately.
+       A bank is released after the next batch's first slot. A group starts
+       only with all Gram sets loaded.
+     - ``workload`` and ``iterations``: back-to-back batches with the next
+       Gram set offered as early as ``in_ready`` allows
+   * - R4
+     - minor
+     - Records of 3.5 and 4.5 SRAM words share words, and the SRAM has no
+       write mask, so writing one subcarrier clobbers its neighbour.
+     - Records padded to 4 and 5 words.
+     - ``priors``: rolling overwrite of the priors store over all 96
+       subcarriers
+   * - R5
+     - serious
+     - A full-height hub walls off the east-west top routes (about 616
+       nets through 16 um).
+     - Egress tap on the hub's east edge, one shared ``wr_`` bus to the east
+       clusters, hub 20 um short of the north and south edges.
+     - Top global route with no overflow (not run yet)
+   * - R6
+     - serious
+     - Modulation and damping switched as static signals at a batch
+       boundary, while slots of the old batch are still in the pipeline.
+     - Two configuration banks in every partition and a bank in every slot
+       command.
+     - ``modswitch``: modulation and damping changed at every batch
+       boundary under full traffic
+   * - R7
+     - serious
+     - With a plain two-flop reset synchronizer and synchronous-reset
+       control, the ready and valid outputs stay high for three edges after
+       the reset asserts, and an APB write can complete during ``presetn``.
+     - Reset synchronizers with asynchronous assertion, and every port
+       handshake forced low while its reset is asserted.
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+   * - R8
+     - serious
+     - After ``rst_n`` alone in mid-frame, the hub's beat count restarts
+       while the decoder resumes mid-record, and the ingress reads a data
+       word as a header.
+     - ``rst_n`` is shared with the source and the decoder, and every
+       stream restarts at the start of a batch.
+     - ``reset_core``: ``rst_n`` in mid-frame on every stream, then a full
+       batch checked
+   * - R9
+     - serious
+     - ``prior_data`` ran unregistered across the die, so the top used
+       about 590 ps while the hub's budget assumed 508 ps.
+     - Register slices with a skid entry beside the pins on ``in_``,
+       ``prior_`` and ``llr_``.
+     - Flat setup and hold across both levels (not run yet)
+   * - R10
+     - minor
+     - The floorplan figures disagreed with each other.
+     - First cut recomputed from the binding terms.
+     - Floorplan check in CI
+   * - R11
+     - minor
+     - A 1.8% top share of the IR budget is below what a bump-fed top can
+       reach.
+     - 2.4% at the top and 0.6% in each partition.
+     - ``signoff`` ir at each level (not run yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - serious
+     - The next batch's priors are soft-mapped on arrival with the running
+       batch's modulation, so a modulation change at the boundary gives
+       the first iteration wrong means and variances.
+     - A batch is bound to its configuration bank at its first priors beat,
+       and the warm start uses that bank. The beat waits until the bank has
+       drained.
+     - ``modswitch``
+   * - S2
+     - serious
+     - After ``rst_n`` the streams may restart at points that never
+       realign (matched-filter burst without Gram sets, priors resumed at
+       subcarrier 37).
+     - The restart point on every stream is the start of a batch, and all
+       earlier batches are dropped.
+     - ``reset_core``
+   * - S3
+     - minor
+     - 273 resource blocks do not divide into 96-subcarrier batches, and a
+       short batch shifts every later priors record.
+     - Every batch is 96 subcarriers. The sources pad a short batch, and
+       the decoder drops the padding's LLRs. The padded rate still fits.
+     - Stated in the specification and the interface; no run
+   * - S4
+     - serious
+     - A core reset alone leaves the engine on a configuration that
+       differs from the APB registers.
+     - The configuration transfer runs continuously, and the stream ports
+       stay closed after a core reset until the first transfer arrives.
+     - ``reset_core``: non-default configuration not rewritten after the
+       reset
+   * - S5
+     - serious
+     - A cluster-by-cluster matched-filter burst delivers one word a cycle
+       into one cluster, and the one-entry load buffer overflows when a
+       read meets it twice.
+     - The matched-filter burst is ordered subcarrier by subcarrier, with
+       clusters 0 to 3 in turn, so a cluster gets one word in four cycles.
+     - ``workload`` (burst at full rate during traffic)
