@@ -99,6 +99,10 @@ Streams
 Every batch is 96 subcarriers. A short batch is padded by the sources, and
 the decoder drops the padding's LLRs.
 
+A header must equal the expected 128-bit word exactly, zero bits included.
+While a header waits for its target, the slice beside the pins takes the
+header and one more word before ``in_ready`` falls at the pin.
+
 Registers
 ---------
 
@@ -123,14 +127,14 @@ address that is not listed reads 0, ignores writes and answers with
      - ``ITER``
      - RW
      - 3
-     - ``[2:0]`` inner iterations K; a write of 0 stores 1, a write above 4
-       stores 4
+     - ``[2:0]`` inner iterations K; a written word of 0 stores 1, a written
+       word above 4 stores 4
    * - 0x008
      - ``DAMP``
      - RW
      - 8
-     - ``[4:0]`` damping factor beta in sixteenths; a write above 16 stores
-       16
+     - ``[4:0]`` damping factor beta in sixteenths; a written word above 16
+       stores 16
    * - 0x00C
      - ``MOD``
      - RW
@@ -140,8 +144,9 @@ address that is not listed reads 0, ignores writes and answers with
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` the core holds a configuration; ``[31:16]`` subcarrier
-       records sent on ``llr_``, modulo 65,536
+     - ``[0]`` the core held a configuration when the latest transfer was
+       taken (0 for one transfer after ``rst_n``); ``[31:16]`` subcarrier
+       records whose last beat has left on ``llr_``, modulo 65,536
    * - 0x014
      - ``ERR``
      - W1C
@@ -153,7 +158,8 @@ address that is not listed reads 0, ignores writes and answers with
      - RO
      - 0
      - ``[7:0]`` exchange round trip of the latest measured slot, in
-       ``clk`` cycles
+       ``clk`` cycles; a slot is measured when cluster 0's ``up_valid``
+       arrives in the cycle that the schedule expects
 
 Unused bits read 0. ``STATUS``, ``ERR`` and ``RT`` are sampled in the core
 by the continuous configuration transfer, so they lag the core by one
@@ -259,8 +265,9 @@ register (a station or a unit's output register) in the channel.
    * - ``cmd_next_first``, ``cmd_next_sc``
      - in
      - 1, 7
-     - slot ``n+4`` is iteration 1 of subcarrier ``cmd_next_sc``, at
-       position ``cmd_pos``
+     - slot ``n+4`` is iteration 1 of subcarrier ``cmd_next_sc``; ``cmd_pos``
+       is then the position of slot ``n+4``, the entry that the warm start
+       goes to
    * - ``up0_valid`` to ``up3_valid``, ``up0_data`` to ``up3_data``
      - in
      - 1, 144 each

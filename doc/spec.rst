@@ -35,8 +35,8 @@ The design has two hardened partitions and a top level.
        estimate register file, demapper, two configuration banks
    * - ``sic_hub``
      - ``u_hub``
-     - priors SRAM pair, warm-start SRAM pair, 16 soft-map units with
-       damping, output select, egress tap
+     - priors SRAM pair, warm-start SRAM pair, eight soft-map units with
+       damping (two layers each), output select, egress tap
    * - ``sic_top``
      - top
      - ingress demux, sequencer, egress packer, APB register file with
@@ -425,8 +425,21 @@ subcarrier ``sc`` of batch ``b`` has read its priors, so ``prior_ready``
 follows the reader. The warm-start store follows the same rule.
 
 Within one slot the exchange makes at most 5 priors reads, 4 warm-start
-reads and 4 warm-start writes. The soft-map units serve the exchange in one
-cycle of the slot, and map arriving priors in the others.
+reads and 4 warm-start writes. The soft-map units serve the exchange in two
+cycles of the slot, and map arriving priors in the others.
+
+Sixteen soft-map units would take about 60,000 cells, above the hub's
+synthesis limit, so eight units each serve two layers on consecutive
+cycles: layers 0 to 7 in the cycle of edge 4 and layers 8 to 15 one cycle
+later. For layers 8 to 15, stage 2 and damping load the output register
+directly, so the ports keep the timing of the round-trip table.
+
+A subcarrier's store entries are released by the last-iteration command of
+that subcarrier, because that slot reads neither its priors nor its warm
+start: ``prior_ready`` may rise from the cycle after that command reaches
+the hub. A command never has both a non-last work item and
+``cmd_next_first``, since the item after a non-last item of a subcarrier is
+the same subcarrier's next iteration.
 
 Top
 ---
@@ -457,7 +470,10 @@ at most one word in four cycles, so its load buffer always empties.
 ``in_ready`` is low at a header while the target is still in use: Gram bank
 ``b mod 2`` until the first slot after batch ``b-2``'s last item has applied
 its inverse, matched-filter half ``b mod 2`` until batch ``b-2``'s last item
-has read it. Within a burst ``in_`` takes one word a cycle. The two west
+has read it. With the last item of batch ``b-2`` in slot ``n``, the half is
+released when slot ``n+2`` issues and the Gram bank when slot ``n+3`` issues.
+A configuration bank counts as drained when slot ``n+5`` issues, 80 cycles
+after the last item's command, which covers the cluster and hub pipelines. Within a burst ``in_`` takes one word a cycle. The two west
 clusters have their own ``wr_`` buses. One shared bus crosses north of the
 hub and splits to the two east clusters.
 
@@ -483,7 +499,11 @@ Port slices
 
 ``in_``, ``prior_`` and ``llr_`` each pass a register slice with a skid
 entry beside the pins, so that every partition port faces a top register in
-its channel and no partition budget carries a cross-die wire.
+its channel and no partition budget carries a cross-die wire. The priors
+pass a second slice beside the hub, after the batch binding gate, so that
+the gate does not sit on the wire across the die. ``cfg_`` reaches every
+partition through one station, like ``cmd_``, and the hub's ``stat_``
+outputs pass one station on the way to the sequencer.
 
 Registers and clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,12 +537,14 @@ one.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - ``in_ready``, ``prior_ready``, ``llr_valid`` low from the edge on
-       which it asserts until 4 cycles after its synchronizer releases
+       which it asserts until the reset pipe has released and a
+       configuration transfer has arrived (2 to 4 ``pclk`` cycles)
      - core domain: every stream, SRAM content, batch and slot state is
        dropped; configuration banks are empty
    * - ``presetn``
      - 2 ``pclk`` cycles
-     - ``pready`` low while asserted and until its synchronizer releases
+     - ``pready`` low while asserted and until one ``pclk`` cycle after its
+       synchronizer releases
      - APB registers return to their defaults; the engine runs on
 
 ``rst_n`` is the reset of the core domain, which the channel-estimation
