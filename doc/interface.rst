@@ -321,7 +321,8 @@ Where requests meet
      - Outcome
    * - SRAM read and load in the same cycle, same SRAM
      - the read goes first; the load waits in a one-entry buffer and is
-       written in the next cycle
+       written in the next cycle without a read. Loads are written in
+       arrival order, and ``wr_sel`` = 3 is ignored
    * - A Gram set for bank ``X`` and the last inverse read of bank ``X``
      - ``in_ready`` stays low at the Gram set header until the slot after
        the previous user's last item has read its inverse

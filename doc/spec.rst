@@ -134,12 +134,14 @@ slot start. The budget is split as follows.
    * - LLR output register to estimate register (exchange round trip)
      - 8 (bound 9)
    * - Estimate register to the first read of the next iteration
-     - 10 spare
+     - 10, of which 8 spare
 
 ``UP_LAT`` is fixed: ``up_valid`` is high at the cluster port exactly 46
 cycles after the cycle in which ``cmd_valid`` of that slot was high at the
-cluster port. The cluster pipeline takes about 38 cycles and pads the rest,
-so stages can be added for timing without a schedule change.
+cluster port. The cluster pipeline uses all 46 cycles. The cluster reads
+estimate ``j`` of entry ``cmd_pos`` in cycle ``C+2+j``, so an estimate word
+must be at the ``dn_`` port by cycle ``C+1``. The exchange delivers it in
+cycle ``C-11`` of the next iteration's slot, 12 cycles early.
 
 Exchange round trip
 ~~~~~~~~~~~~~~~~~~~
