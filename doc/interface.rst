@@ -161,7 +161,10 @@ address that is not listed reads 0, ignores writes and answers with
        ``clk`` cycles; a slot is measured when cluster 0's ``up_valid``
        arrives in the cycle that the schedule expects
 
-Unused bits read 0. ``STATUS``, ``ERR`` and ``RT`` are sampled in the core
+Unused bits read 0. A write to a read-only register is ignored and answers
+with ``pslverr`` low. The record count in ``STATUS`` restarts at 0 with
+``rst_n``, and ``RT`` reads 0 until a slot has been measured since the last
+core reset. A write of one to an ``ERR`` bit clears it at once. ``STATUS``, ``ERR`` and ``RT`` are sampled in the core
 by the continuous configuration transfer, so they lag the core by one
 transfer (about 40 ns).
 
