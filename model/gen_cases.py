@@ -18,6 +18,9 @@ GRAM_PEAK = 800                # largest off-diagonal Gram component after scali
 NOISE_RMS = 70                 # equalized noise per dimension at unit power, spec units
 INVERSE_GAIN = 1 << 17         # e = A r >>> 10 after z = G x >>> 7
 SCALE_GAIN = 1 << 19           # LLR scale times the noise variance per dimension
+
+# Noise for the fields that the engine ignores, drawn apart so the case data stays the same
+filler = np.random.default_rng(0)
 COLD_SHARE = Fraction(3, 10)   # share of the LLR scale taken by q at cold start
 
 OUTPUT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -191,7 +194,9 @@ def gram_sets(blocks_per_rb, modulation):
                 fields = []
                 for i in range(4):
                     re, im = block["inverse"][i][k]
-                    fields.append((re, im, block["scale"][i] if i == k else 0))
+                    # Fields that the cluster ignores carry noise, so that a reader of the wrong field shows
+                    unused_scale = int(filler.integers(0, 256))
+                    fields.append((re, im, block["scale"][i] if i == k else unused_scale))
                 sets[c].append(sm.pack_gram_word(fields))
     return sets
 
@@ -205,6 +210,8 @@ def draw_priors(rng, bits, modulation, strength):
         for layer in range(sm.LAYERS):
             used = sm.used_llrs(sm.is_64qam(modulation, layer))
             llrs = [0] * 6
+            for m in set(range(6)) - set(used):
+                llrs[m] = int(filler.integers(-32, 32))
             if strength > 0:
                 for m in used:
                     sign = 1 - 2 * int(bits[sc, layer, m])
@@ -305,9 +312,15 @@ def write_case(name, batches):
     return llr_statistics(batches, records)
 
 
+def build_case(seed, build):
+    global filler
+    filler = np.random.default_rng(seed + 1000)
+    return build(np.random.default_rng(seed))
+
+
 def main():
     for name, seed, build in CASES:
-        batches = build(np.random.default_rng(seed))
+        batches = build_case(seed, build)
         saturated, zero = write_case(name, batches)
         print(f"{name:12s} batches {len(batches)}  saturated {100 * saturated:5.1f}%  zero {100 * zero:5.1f}%")
     return 0

@@ -144,7 +144,7 @@ def test_corrupted_dump_fails():
 
 def test_committed_short_case_is_current():
     name, seed, build = [case for case in gen_cases.CASES if case[0] == "short"][0]
-    batches = build(np.random.default_rng(seed))
+    batches = gen_cases.build_case(seed, build)
     records = [sm.run_batch(batch) for batch in batches]
     folder = os.path.join(CASES, name)
     assert sm.read_hex(os.path.join(folder, "config.hex")) == [sm.config_word(b) for b in batches]

@@ -428,27 +428,29 @@ module sic_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error_response);
     int wait_cycles;
-    @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= address;
-    pwdata  <= write ? write_data : 32'd0;
-    @(posedge pclk);
-    penable <= 1'b1;
-    @(posedge pclk);
+
+    // Drive and sample at the falling edge, half a cycle away from every register update
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = write ? write_data : 32'd0;
+    @(negedge pclk);
+    penable = 1'b1;
     wait_cycles = 0;
     while (!pready && wait_cycles < 64) begin
-      @(posedge pclk);
+      @(negedge pclk);
       wait_cycles++;
     end
     if (!pready)
       report_error($sformatf("APB access to 0x%03h got no pready in 64 pclk cycles", address));
     read_data      = prdata;
     error_response = pslverr;
-    psel    <= 1'b0;
-    penable <= 1'b0;
-    pwrite  <= 1'b0;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -732,15 +734,15 @@ module sic_tb;
     wait (llr_index >= 10 * RECORD_BEATS);
 
     // presetn falls inside the access phase of a write to ITER
-    @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= 1'b1;
-    paddr   <= ADDR_ITER;
-    pwdata  <= 32'd1;
-    @(posedge pclk);
-    penable <= 1'b1;
-    #(1.0 + 6.0 * random_fraction());
+    @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = 1'b1;
+    paddr   = ADDR_ITER;
+    pwdata  = 32'd1;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(1.0 + 3.0 * random_fraction());
     presetn = 1'b0;
     apb_resets++;
     #(APB_RESET_CYCLES * PCLK_PERIOD);
