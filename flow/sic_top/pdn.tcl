@@ -1,0 +1,43 @@
+source flow/sic_top/setup.tcl
+
+read_db $build/2_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+global_connect
+
+# TOP MESH
+# Rails on M1 and M2, then M7, M8 and M9. M8 and M9 carry power only and may cross the keep-out.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.864 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default via arrays break the V8 spacing rule between these wide straps.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# CLUSTERS
+# A cluster brings its supply on M5, so M6 straps over it join those pins to the M7 mesh.
+define_pdn_grid -macro -name cluster -instances [lmap inst [get_cells u_cluster*] {get_full_name $inst}] \
+  -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid cluster -layer M6 -width 0.544 -spacing 0.864 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid cluster -layers {M5 M6}
+# pdngen places V6 cuts 34 nm apart where the deck asks for 45 nm.
+add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
+
+# HUB
+# The hub brings its supply on M6, which the M7 straps of the mesh meet directly.
+define_pdn_grid -macro -name hub -instances u_hub -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid hub -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/3_pdn.odb

@@ -1,0 +1,42 @@
+source flow/sic_top/setup.tcl
+
+read_db $build/3_pdn.odb
+read_sdc constraints/sic_top.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
+
+# GLOBAL PLACEMENT
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set_placement_padding -global -left 1 -right 1
+global_placement -density [setting PLACE_DENSITY] -routability_driven -timing_driven
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+set timed [expr {[llength $::env(CLUSTER_LIB)] && [llength $::env(HUB_LIB)]}]
+check_setup -unconstrained_endpoints > $build/reports/4_unconstrained.rpt
+set report [open $build/reports/4_unconstrained.rpt]
+set unconstrained [regexp -all -line {^\s*\S} [read $report]]
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns
+report_design_area
+if {$timed && $unconstrained} {
+  check_setup -verbose
+  error "the placed top has unconstrained endpoints"
+} elseif {!$timed} {
+  puts "not checked: unconstrained endpoints (the partitions have no timing views)"
+}
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

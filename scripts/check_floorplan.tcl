@@ -1,0 +1,394 @@
+# TARGETS
+set utilization_target {sic_cluster 0.54 sic_hub 0.46}
+set utilization_tolerance 0.03
+set layer_target {sic_cluster M5 sic_hub M6 sic_top M7}
+set slvt_limit 0.32
+set channel_limit 12.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set orientation_target {u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180 u_hub R0}
+set pin_side_target {
+  sic_cluster {E {*}}
+  sic_hub {W {up0_* dn0_* up1_* dn1_*} E {up2_* dn2_* up3_* dn3_* eg_* prior_*}}
+  sic_top {W {in_*} E {prior_* llr_*} N {psel penable pwrite paddr* pwdata* prdata* pready pslverr clk pclk}}
+}
+
+set passed 0
+set failed 0
+set skipped 0
+
+proc pass {name text} {
+  incr ::passed
+  puts "PASS $name: $text"
+}
+
+proc fail {name text} {
+  incr ::failed
+  puts "FAIL $name: $text"
+}
+
+proc skip {name text} {
+  incr ::skipped
+  puts "not checked: $name ($text)"
+}
+
+proc finish {} {
+  puts "check_floorplan $::level: $::passed passed, $::failed failed, $::skipped skipped"
+  exit [expr {$::failed > 0}]
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# INPUTS
+foreach name {LEVEL DESIGN_DB} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set level "?"
+    fail inputs "$name is not set"
+    finish
+  }
+}
+set level $::env(LEVEL)
+set design $::env(DESIGN_DB)
+if {![dict exists $layer_target $level]} {
+  fail inputs "unknown level $level"
+  finish
+}
+if {![file exists $design]} {
+  fail inputs "$design does not exist"
+  finish
+}
+set settings [glob -nocomplain flow/$level/*.mk flow/$level/*.tcl]
+if {![llength $settings]} {
+  fail inputs "flow/$level holds no settings"
+  finish
+}
+
+if {[file extension $design] eq ".def"} {
+  set platform /opt/orfs/flow/platforms/asap7
+  if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform $::env(PLATFORM_DIR)
+  }
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  foreach lef [expr {[info exists ::env(LEF_FILES)] ? $::env(LEF_FILES) : {}}] {
+    if {![file exists $lef]} {
+      fail inputs "$lef does not exist"
+      finish
+    }
+    read_lef $lef
+  }
+  read_def $design
+} else {
+  read_db $design
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail inputs "$design holds no design"
+  finish
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "level $level, $design, die [format %.2f [microns [$die dx]]] x [format %.2f [microns [$die dy]]] um"
+
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    lappend cells $inst
+  }
+}
+
+# UTILIZATION
+set cell_area 0
+foreach inst [concat $cells $macros] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {$cell_area / (double([$core dx]) * [$core dy])}]
+if {[dict exists $utilization_target $level]} {
+  set target [dict get $utilization_target $level]
+  set text [format "%.1f%% of the core against %.0f%% +- %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+  if {abs($utilization - $target) <= $utilization_tolerance} {
+    pass utilization $text
+  } else {
+    fail utilization $text
+  }
+} else {
+  skip utilization "[format %.1f%% [expr {100 * $utilization}]] of the core, the specification sets no target here"
+}
+
+# ROUTING LAYERS
+set top_layer [dict get $layer_target $level]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set found {}
+foreach file $settings {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach {- layer} [regexp -all -inline -line {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text] {
+    lappend found $layer
+  }
+  foreach {- layer} [regexp -all -inline -line {set_routing_layers.*-signal\s+\S+-(\S+)} $text] {
+    lappend found $layer
+  }
+}
+if {![llength $found]} {
+  fail layers "flow/$level sets no top routing layer"
+} elseif {[llength [lsort -unique $found]] == 1 && [lindex $found 0] eq $top_layer} {
+  pass layers "flow/$level routes signals up to $top_layer"
+} else {
+  fail layers "flow/$level sets [lsort -unique $found], the target is $top_layer"
+}
+
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $high]} {
+  fail pin_layers "[llength $high] signal pins above $top_layer, first [lindex $high 0]"
+} else {
+  pass pin_layers "no signal pin above $top_layer"
+}
+
+# THRESHOLD VOLTAGES
+set slvt 0
+set logic 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+  incr logic
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set share [expr {$logic ? double($slvt) / $logic : 0.0}]
+set text [format "%d of %d cells SLVT (%.1f%%, limit %.0f%%)" $slvt $logic [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+if {$share <= $slvt_limit} {
+  pass slvt $text
+} else {
+  fail slvt $text
+}
+
+# MACROS
+set legal {R0 MX MY R180}
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+    fail macros "$name is not placed"
+  } elseif {[dict exists $orientation_target $name] && $orient ne [dict get $orientation_target $name]} {
+    fail macros "$name is $orient, planned [dict get $orientation_target $name]"
+  } elseif {$orient ni $legal} {
+    fail macros "$name is $orient, which is not one of $legal"
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail macros "$name lies outside the core"
+  } else {
+    pass macros [format "%s %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] $orient \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+foreach name [dict keys $orientation_target] {
+  if {$level eq "sic_top" && [$block findInst $name] eq "NULL"} {
+    fail macros "$name is missing"
+  }
+}
+
+# CHANNELS AND OVERLAPS
+# Two partitions face each other across a channel where their facing edges share at least 10 um
+# and lie less than 50 um apart.
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set x_gap [microns [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
+    set y_gap [microns [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
+    set pair "[$first getName] and [$second getName]"
+    if {$x_gap < 0 && $y_gap < 0} {
+      fail overlap "$pair overlap"
+      continue
+    }
+    if {$level ne "sic_top"} continue
+    foreach {gap shared} [list $x_gap [expr {-$y_gap}] $y_gap [expr {-$x_gap}]] {
+      if {$shared < 10 || $gap < 0 || $gap >= 50} continue
+      if {$gap <= $channel_limit + 0.001} {
+        pass channels [format "%s %.2f um apart" $pair $gap]
+      } else {
+        fail channels [format "%s %.2f um apart, limit %.0f um" $pair $gap $channel_limit]
+      }
+    }
+  }
+}
+
+# PIN SIDES
+proc side {bterm} {
+  set die $::die
+  set box [$bterm getBBox]
+  set slack [expr {$::dbu / 2}]
+  if {[$box xMin] - [$die xMin] <= $slack} { return W }
+  if {[$die xMax] - [$box xMax] <= $slack} { return E }
+  if {[$die yMax] - [$box yMax] <= $slack} { return N }
+  if {[$box yMin] - [$die yMin] <= $slack} { return S }
+  return inside
+}
+
+set rules [dict get $pin_side_target $level]
+set wrong {}
+set counted 0
+set span {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  foreach {edge patterns} $rules {
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      incr counted
+      set actual [side $bterm]
+      if {$actual ne $edge} {
+        lappend wrong "$name on $actual, planned $edge"
+      } elseif {$level eq "sic_cluster"} {
+        set box [$bterm getBBox]
+        lappend span [microns [$box yMin]] [microns [$box yMax]]
+      }
+      break
+    }
+  }
+}
+if {!$counted} {
+  fail pins "no pin matches the pin plan"
+} elseif {[llength $wrong]} {
+  fail pins "[llength $wrong] of $counted pins off their edge, first [lindex $wrong 0]"
+} elseif {$level eq "sic_cluster"} {
+  pass pins [format "%d signal pins in one east window, y %.2f to %.2f um" $counted \
+    [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span]]
+} else {
+  pass pins "$counted pins on their planned edges"
+}
+
+# KEEP-OUT
+if {$level eq "sic_top"} {
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set aspect [expr {$width / $height}]
+  if {abs($aspect - 1.4) <= 0.005} {
+    pass outline [format "%.2f x %.2f um, %.3f:1" $width $height $aspect]
+  } else {
+    fail outline [format "%.2f x %.2f um is %.3f:1, planned 1.4:1" $width $height $aspect]
+  }
+
+  set reach [expr {$width / 12.0 + 2.0}]
+  set centre_x [expr {0.40 * $width}]
+  set centre_y [expr {0.65 * $height}]
+  set keepout [lmap value [list [expr {$centre_x - $reach}] [expr {$centre_y - $reach}] \
+    [expr {$centre_x + $reach}] [expr {$centre_y + $reach}]] {expr {round($value * $dbu)}}]
+  lassign $keepout kx1 ky1 kx2 ky2
+  puts [format "keep-out with halo x %.2f to %.2f um, y %.2f to %.2f um" \
+    [microns $kx1] [microns $kx2] [microns $ky1] [microns $ky2]]
+
+  # A blockage or obstruction counts when it covers the whole keep-out to within one DBU.
+  proc covers {box} {
+    return [expr {[$box xMin] <= $::kx1 + 1 && [$box yMin] <= $::ky1 + 1 && [$box xMax] >= $::kx2 - 1 && [$box yMax] >= $::ky2 - 1}]
+  }
+  set placement_blocked 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [$blockage getBBox]]} {
+      set placement_blocked 1
+    }
+  }
+  if {$placement_blocked} {
+    pass keepout_placement "a hard placement blockage covers the keep-out"
+  } else {
+    fail keepout_placement "no hard placement blockage covers the keep-out"
+  }
+
+  set obstructed {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[covers $box]} {
+      lappend obstructed [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer $keepout_layers {
+    if {$layer ni $obstructed} {
+      lappend missing $layer
+    }
+  }
+  if {[llength $missing]} {
+    fail keepout_routing "no routing obstruction on [join $missing {, }]"
+  } else {
+    pass keepout_routing "routing obstructions on [join $keepout_layers {, }]"
+  }
+
+  set intruders {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+      lappend intruders [$inst getName]
+    }
+  }
+  if {[llength $intruders]} {
+    fail keepout_cells "[llength $intruders] instances in the keep-out, first [lindex $intruders 0]"
+  } else {
+    pass keepout_cells "no instance in the keep-out"
+  }
+
+  set shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMax] <= $kx1 || [$shape xMin] >= $kx2 || [$shape yMax] <= $ky1 || [$shape yMin] >= $ky2} continue
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {[$layer getName] in $keepout_layers} {
+          incr shapes
+        }
+      }
+    }
+  }
+  if {$shapes} {
+    fail keepout_grid "$shapes supply shapes on M1 to M7 in the keep-out"
+  } else {
+    pass keepout_grid "no supply shape on M1 to M7 in the keep-out"
+  }
+  skip keepout_signal_wires "signal routing is judged once the top is routed"
+}
+
+# SCAN
+set scan_cells 0
+foreach inst $cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_cells
+  }
+}
+if {$scan_cells} {
+  fail scan "$scan_cells scan flops are in the design, and no chain check is written yet"
+} else {
+  skip scan "chains not stitched yet"
+}
+
+finish

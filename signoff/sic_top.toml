@@ -1,0 +1,36 @@
+include = "signoff/sic_top.limits.toml"
+design = "design.json"
+
+[vars]
+cluster = "build/sic_cluster"
+hub = "build/sic_hub"
+
+[files]
+synth = "build/sic_top/1_2_yosys.v"
+odb = "build/sic_top/6_final.odb"
+gds = "build/sic_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "sic_cluster"
+lef = "$cluster/sic_cluster.lef"
+gds = "$cluster/6_final.gds"
+lib = { slow = "$cluster/sic_cluster_slow.lib", typical = "$cluster/sic_cluster_typical.lib", fast = "$cluster/sic_cluster_fast.lib" }
+
+[[macro]]
+name = "sic_hub"
+lef = "$hub/sic_hub.lef"
+gds = "$hub/6_final.gds"
+lib = { slow = "$hub/sic_hub_slow.lib", typical = "$hub/sic_hub_typical.lib", fast = "$hub/sic_hub_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_top.sdc"]
+vars = { SDC_MODE = "shift" }
