@@ -1,0 +1,81 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth-cluster floorplan-cluster pdn-cluster place-cluster picture-cluster \
+        synth-hub floorplan-hub pdn-hub place-hub picture-hub partitions FORCE
+
+synth-cluster: $(BUILD_ROOT)/sic_cluster/1_2_yosys.v
+floorplan-cluster: $(BUILD_ROOT)/sic_cluster/2_floorplan.odb
+pdn-cluster: $(BUILD_ROOT)/sic_cluster/3_pdn.odb
+place-cluster: $(BUILD_ROOT)/sic_cluster/4_place.odb
+picture-cluster: $(BUILD_ROOT)/sic_cluster/4_place.png
+
+synth-hub: $(BUILD_ROOT)/sic_hub/1_2_yosys.v
+floorplan-hub: $(BUILD_ROOT)/sic_hub/2_floorplan.odb
+pdn-hub: $(BUILD_ROOT)/sic_hub/3_pdn.odb
+place-hub: $(BUILD_ROOT)/sic_hub/4_place.odb
+picture-hub: $(BUILD_ROOT)/sic_hub/4_place.png
+
+partitions: place-cluster place-hub
+
+FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl)
+
+# A stage reruns only when the content of its inputs or its settings changes.
+# Each .sha file is rewritten only when the hash moves, so make sees a new date
+# only then.
+%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(STAGE_INPUTS)) | sed 's| .*/| |'; echo '$(STAGE_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+SYNTH_SETTINGS = $(foreach name,CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS SYNTH_HDL_FRONTEND \
+  SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE ADDITIONAL_LEFS \
+  ADDITIONAL_LIBS SYNTH_DONT_USE,$(name)=$($(name)))
+
+# ORFS keeps its own date-based bookkeeping, so its results are cleared first.
+define synthesis
+$(BUILD_ROOT)/$(1)/stamps/1_synth.sha: STAGE_INPUTS = $(PROJECT_ROOT)/flow/$(1)/config.mk $(2)
+$(BUILD_ROOT)/$(1)/stamps/1_synth.sha: STAGE_SETTINGS = $(notdir $(2)) $(SYNTH_SETTINGS)
+
+$(BUILD_ROOT)/$(1)/1_2_yosys.v: $(BUILD_ROOT)/$(1)/stamps/1_synth.sha
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(BUILD_ROOT)/$(1) RESULTS_DIR=$(BUILD_ROOT)/$(1) \
+	  LOG_DIR=$(BUILD_ROOT)/$(1)/logs REPORTS_DIR=$(BUILD_ROOT)/$(1)/reports \
+	  OBJECTS_DIR=$(BUILD_ROOT)/$(1)/objects \
+	  NUM_CORES=$(OPENROAD_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth
+	touch $$@
+endef
+
+define stage
+$(BUILD_ROOT)/$(1)/stamps/$(2).sha: $(3)
+$(BUILD_ROOT)/$(1)/stamps/$(2).sha: STAGE_INPUTS = $(3) $(PROJECT_ROOT)/flow/$(1)/$(4).tcl $(FLOW_LIB) $(5)
+
+$(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/stamps/$(2).sha
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
+	cd $(PROJECT_ROOT) && BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(ASAP7_DIR) \
+	  openroad -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(BUILD_ROOT)/$(1)/logs/$(2).log flow/$(1)/$(4).tcl
+endef
+
+define picture
+$(BUILD_ROOT)/$(1)/4_place.png: $(BUILD_ROOT)/$(1)/4_place.odb $(PROJECT_ROOT)/flow/lib/picture.tcl
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(ASAP7_DIR) \
+	  openroad -exit -no_init -threads $(OPENROAD_THREADS) flow/lib/picture.tcl
+endef
+
+define partition
+$(call synthesis,$(1),$(2))
+$(call stage,$(1),2_floorplan,$(BUILD_ROOT)/$(1)/1_2_yosys.v,floorplan)
+$(call stage,$(1),3_pdn,$(BUILD_ROOT)/$(1)/2_floorplan.odb,pdn)
+$(call stage,$(1),4_place,$(BUILD_ROOT)/$(1)/3_pdn.odb,place,$(PROJECT_ROOT)/constraints/$(1).sdc)
+$(call picture,$(1))
+endef
+
+$(eval $(call partition,sic_cluster,$(CLUSTER_RTL)))
+$(eval $(call partition,sic_hub,$(HUB_RTL)))
+
+# The including Makefile keeps its own first target as the default.
+.DEFAULT_GOAL :=

@@ -1,0 +1,33 @@
+source flow/lib/setup.tcl
+load_stage 3_pdn.odb slow
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.60
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+stage_report 4_place_repaired {
+  {report_worst_slack -max -digits 1}
+  {report_tns -digits 1}
+}
+repair_timing -setup -max_passes 10
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORT
+write_db $build/4_place.odb
+estimate_parasitics -placement
+stage_report 4_place [list \
+  {report_worst_slack -max -digits 1} \
+  {report_tns -digits 1} \
+  {report_worst_slack -min -digits 1} \
+  report_design_area \
+  {report_cell_usage} \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
+  {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1} \
+  {global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build/reports/4_place_congestion.rpt}]

@@ -1,0 +1,95 @@
+source flow/lib/setup.tcl
+source flow/lib/pins.tcl
+
+read_libraries
+read_verilog $build/1_2_yosys.v
+link_design sic_hub
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The hub must stop about 20 um short of the die's north and south edges, so
+# its height stays at the planned 245 um and the width follows from 46%
+# utilization, which leaves the crossbar its wiring room.
+set cell_count 0
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set utilization 0.46
+set core_area [expr {($cell_area + $sram_area) / $utilization}]
+set margin_x 1.08
+set margin_y 2.16
+set core_height [snap [expr {245.0 - 2 * $margin_y}] 2.16]
+set core_width [snap [expr {$core_area / $core_height + $site_width}] $site_width]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMS
+# The priors pair stands at the north end and the warm-start pair at the south
+# end. Each pair is placed back to back on the centre line with its pins facing
+# the logic strips along the west and east pin edges, so both edges stay free
+# for pins and the soft-map datapath keeps the middle band.
+set srams [sram_instances]
+set priors [sram_matching {prior}]
+set warm_start [sram_matching {estimate}]
+if {[llength $priors] != 2 || [llength $warm_start] != 2} {
+  error "expected two priors SRAMs and two warm-start SRAMs"
+}
+
+set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+set centre [expr {$margin_x + $core_width / 2.0}]
+set west_x [snap [expr {$centre - $sram_width - 0.54}] $site_width]
+set east_x [snap [expr {$west_x + $sram_width + 1.08}] $site_width]
+set north_y [snap [expr {$margin_y + $core_height - $sram_height}] 2.16]
+set south_y $margin_y
+
+foreach {pair y} [list $priors $north_y $warm_start $south_y] {
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $y] -orientation R0
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $y] -orientation MY
+}
+foreach sram $srams {
+  $sram setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# PINS
+# The cluster windows land beside the hub's mid-height, so each edge fills
+# outward from there: west clusters on the west edge, east clusters on the east
+# edge, and the egress tap and priors between the two east groups.
+set middle [expr {$die_height / 2.0}]
+set layers {M4 M6}
+
+set tap_height [group_height {eg_* prior_*} $layers]
+set y [place_pin_group {prior_* eg_*} east [expr {$middle - $tap_height / 2.0}] $layers]
+place_pin_group {up2_* dn2_*} east [expr {$y + 1.0}] $layers
+place_pin_group {up3_* dn3_*} east [expr {$middle - $tap_height / 2.0 - 1.0 - [group_height {up3_* dn3_*} $layers]}] $layers
+
+set y [place_pin_group clk west [expr {$middle - 0.5}] M4]
+set y [place_pin_group {up0_* dn0_*} west [expr {$y + 1.0}] $layers]
+place_pin_group {cmd_* rst_n cfg_* stat_* scan_*} west [expr {$y + 2.0}] $layers
+place_pin_group {up1_* dn1_*} west [expr {$middle - 1.0 - [group_height {up1_* dn1_*} $layers]}] $layers
+
+# REPORT
+write_db $build/2_floorplan.odb
+stage_report 2_floorplan [list \
+  {puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]} \
+  {puts "cells $cell_count, [format %.1f $cell_area] um2, SRAMs [format %.1f $sram_area] um2"} \
+  {foreach sram [sram_instances] { puts "[$sram getName] [$sram getOrient] [$sram getLocation]" }} \
+  report_design_area]

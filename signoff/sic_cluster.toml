@@ -1,0 +1,36 @@
+include = "signoff/sic_cluster.limits.toml"
+design = "designs/sic_cluster.json"
+
+[files]
+synth = "build/sic_cluster/1_2_yosys.v"
+odb = "build/sic_cluster/6_final.odb"
+gds = "build/sic_cluster/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_cluster.sdc"]
+
+# Every port faces a top register in the channel, so each side gets half the
+# period of its mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.508]
+output_ns = [0.0, 0.508]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
