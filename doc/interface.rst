@@ -308,7 +308,7 @@ Command timing
 ``cmd_valid`` is high in the same cycle ``C`` at all five partitions, once
 every 16 cycles. For a slot that ran, ``up_valid`` is high at every cluster
 port in cycle ``T = C + 46``. The hub takes the LLR words in cycle ``T+1``
-and drives ``dn*_valid`` in cycle ``T+6``, both for a slot that ran and was
+and drives ``dn*_valid`` in cycle ``T+7``, both for a slot that ran and was
 not at its last iteration (damped estimates for entry ``cmd_pos``) and for a
 slot with ``cmd_next_first`` (the warm start of ``cmd_next_sc`` for entry
 ``cmd_pos``). ``eg_valid`` follows in cycle ``T+3`` for a slot that ran at

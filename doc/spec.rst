@@ -132,16 +132,16 @@ slot start. The budget is split as follows.
        (``UP_LAT``)
      - 46
    * - LLR output register to estimate register (exchange round trip)
-     - 8 (bound 9)
+     - 9 (bound 9)
    * - Estimate register to the first read of the next iteration
-     - 10, of which 8 spare
+     - 9, of which 7 spare
 
 ``UP_LAT`` is fixed: ``up_valid`` is high at the cluster port exactly 46
 cycles after the cycle in which ``cmd_valid`` of that slot was high at the
 cluster port. The cluster pipeline uses all 46 cycles. The cluster reads
 estimate ``j`` of entry ``cmd_pos`` in cycle ``C+2+j``, so an estimate word
 must be at the ``dn_`` port by cycle ``C+1``. The exchange delivers it in
-cycle ``C-11`` of the next iteration's slot, 12 cycles early.
+cycle ``C-10`` of the next iteration's slot, 11 cycles early.
 
 Exchange round trip
 ~~~~~~~~~~~~~~~~~~~
@@ -162,31 +162,36 @@ Exchange round trip
      - hub input register
      - hub port
    * - 3
-     - prior add
+     - prior add and tanh lookup
      - hub
    * - 4
      - soft map, stage 1
      - hub
    * - 5
-     - soft map, stage 2, and damping
+     - soft map, stage 2
      - hub
    * - 6
+     - soft map, stage 3, and damping
+     - hub
+   * - 7
      - output register with the 12-layer select
      - hub port
-   * - 7
+   * - 8
      - down station
      - top channel
-   * - 8
+   * - 9
      - estimate register
      - cluster port
 
-The round trip is 8 cycles against the bound of 9. If ``up_valid`` is high
-at the cluster ports in cycle ``T``, ``dn_valid`` is high at the hub port in
-cycle ``T+6`` and at the cluster ports in cycle ``T+7``, and the estimate
-register loads at the end of cycle ``T+7``. The top measures the round trip
-of every slot that ran and was not at its last iteration, from cluster 0's
-``up_valid`` to the last of clusters 1 to 3's estimate register loads
-(``RT`` register). The bench reads it.
+The round trip is 9 cycles, at the bound. The plan had 8, with the soft map
+and damping in two stages. At placement that path took 2.2 ns, so the spare
+cycle became a third soft-map stage (see the review table). If ``up_valid``
+is high at the cluster ports in cycle ``T``, ``dn_valid`` is high at the hub
+port in cycle ``T+7`` and at the cluster ports in cycle ``T+8``, and the
+estimate register loads at the end of cycle ``T+8``. The top measures the
+round trip of every slot that ran and was not at its last iteration, from
+cluster 0's ``up_valid`` to the last of clusters 1 to 3's estimate register
+loads (``RT`` register). The bench reads it.
 
 Algorithm and number formats
 ----------------------------
@@ -432,9 +437,10 @@ cycles of the slot, and map arriving priors in the others.
 
 Sixteen soft-map units would take about 60,000 cells, above the hub's
 synthesis limit, so eight units each serve two layers on consecutive
-cycles: layers 0 to 7 in the cycle of edge 4 and layers 8 to 15 one cycle
-later. For layers 8 to 15, stage 2 and damping load the output register
-directly, so the ports keep the timing of the round-trip table.
+cycles: layers 0 to 7 enter stage 1 at edge 4 and layers 8 to 15 one cycle
+later. For layers 8 to 15, stage 3 and damping load the output register
+directly, so every layer gets three soft-map stages and the ports keep the
+timing of the round-trip table.
 
 A subcarrier's store entries are released by the last-iteration command of
 that subcarrier, because that slot reads neither its priors nor its warm

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS
+(0.63 V, 100 C) with 5% derates, 30 ps setup and 8 ps hold uncertainty, and
+ideal clocks unless the stage has a clock tree. Overflow is the global
+router's estimate on the placed database. Area is the standard-cell area
+with taps and repair buffers, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place1
+     - ``sic_cluster``
+     - placed
+     - -73.2
+     - -306.2
+     - -11.9
+     - 2,950
+     - not run
+     - 6,114
+     - ``place1.rst``
+   * - place1
+     - ``sic_hub``
+     - placed
+     - -1,176.6
+     - -460,577
+     - -4.5
+     - not run
+     - not run
+     - see record
+     - ``place1.rst``
