@@ -157,3 +157,71 @@ Second round
      - The matched-filter burst is ordered subcarrier by subcarrier, with
        clusters 0 to 3 in turn, so a cluster gets one word in four cycles.
      - ``workload`` (burst at full rate during traffic)
+
+Architecture changes
+--------------------
+
+Two changes came from trial synthesis and the first placement. They were
+read against the requirements and the specification by a reviewer who had
+no part in them, working cycle by cycle through the loop, the hub's SRAM
+and unit usage, the drain and release points and the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case or change
+     - Fix
+     - Test or run
+   * - A1
+     - change
+     - Sixteen soft-map units exceed the hub's synthesis limit.
+     - Eight units, each serving two layers on consecutive cycles.
+     - All bench runs; hub placement
+   * - A2
+     - change
+     - The two-stage soft map and damping took 2.2 ns at placement
+       (run place1).
+     - Round trip of 9 cycles, the bound, with a third soft-map stage.
+     - ``workload`` prints ``exchange_round_trip_cycles``; hub placement
+   * - A3
+     - serious
+     - Even eight units (at least 30,000 cells) with four SRAMs do not fit
+       the planned 69 x 245 um hub at 46%, and the hub cannot widen east of
+       the keep-out within the planned die.
+     - Partition outlines and the die are derived again from the
+       synthesized areas before RTL freeze; the die grows.
+     - Floorplan check; top floorplan
+   * - A4
+     - minor
+     - The loop budget table disagreed with the text on the exchange's
+       slack.
+     - Table corrected: 11 cycles of slack.
+     - None needed
+   * - A5
+     - minor
+     - The round-trip table held only for layers 0 to 7.
+     - The edges of layers 8 to 15 are stated.
+     - ``workload`` (round trip measured at the ports of every cluster)
+   * - A6
+     - minor
+     - The outcome when the exchange and an arriving priors record want the
+       same hub SRAM or unit was not stated.
+     - The exchange goes first, and ``prior_ready`` stays low while a
+       complete record waits.
+     - ``priors`` and ``backpressure``
+   * - A7
+     - minor
+     - At one iteration the exchange never reads the priors, so the release
+       rule "after the last iteration has read its priors" never fires.
+     - The release is the last-iteration command reaching the hub.
+     - ``iterations`` (batch at K = 1 followed by further batches)
+   * - A8
+     - minor
+     - The specification listed the egress among the users of a
+       configuration bank, which could be rebound while records of its
+       batch still wait for ``llr_ready``.
+     - The egress reads no configuration, which is now stated.
+     - ``backpressure``

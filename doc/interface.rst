@@ -158,8 +158,9 @@ address that is not listed reads 0, ignores writes and answers with
      - RO
      - 0
      - ``[7:0]`` exchange round trip of the latest measured slot, in
-       ``clk`` cycles; a slot is measured when cluster 0's ``up_valid``
-       arrives in the cycle that the schedule expects
+       ``clk`` cycles; a slot that ran and was not at its last iteration is
+       measured when cluster 0's ``up_valid`` arrives in the cycle that the
+       schedule expects
 
 Unused bits read 0. A write to a read-only register is ignored and answers
 with ``pslverr`` low. The record count in ``STATUS`` restarts at 0 with
@@ -333,8 +334,12 @@ Where requests meet
      - ``in_ready`` stays low at the header until the previous user's last
        item has read its vector
    * - New priors for subcarrier ``sc`` and the reader of the old ones
-     - ``prior_ready`` stays low until the last iteration of ``sc`` in the
-       running batch has read its priors
+     - ``prior_ready`` stays low until the last-iteration command of ``sc``
+       in the running batch has reached the hub
+   * - Hub SRAM or soft-map units wanted by the exchange and by an arriving
+       priors record in the same cycle
+     - the exchange goes first; the record is written and mapped in free
+       cycles, and ``prior_ready`` stays low while a complete record waits
    * - First priors beat of a batch and a configuration bank still in use
      - the beat waits until the bank has drained, then the newest delivered
        configuration is written into the bank and the beat is taken

@@ -133,8 +133,9 @@ slot start. The budget is split as follows.
      - 46
    * - LLR output register to estimate register (exchange round trip)
      - 9 (bound 9)
-   * - Estimate register to the first read of the next iteration
-     - 9, of which 7 spare
+   * - Estimate register load to the next slot start
+     - 9 (the first read follows 2 cycles later, so the exchange has 11
+       cycles of slack)
 
 ``UP_LAT`` is fixed: ``up_valid`` is high at the cluster port exactly 46
 cycles after the cycle in which ``cmd_valid`` of that slot was high at the
@@ -183,7 +184,10 @@ Exchange round trip
      - estimate register
      - cluster port
 
-The round trip is 9 cycles, at the bound. The plan had 8, with the soft map
+The table gives the edges of layers 0 to 7. Layers 8 to 15 share the
+soft-map units one cycle later: stage 1 at edge 5, stage 2 at edge 6, and
+stage 3 with damping straight into the output register at edge 7. The
+round trip is 9 cycles, at the bound. The plan had 8, with the soft map
 and damping in two stages. At placement that path took 2.2 ns, so the spare
 cycle became a third soft-map stage (see the review table). If ``up_valid``
 is high at the cluster ports in cycle ``T``, ``dn_valid`` is high at the hub
@@ -358,8 +362,8 @@ two configuration banks. Batch ``b`` is bound to bank ``b mod 2`` when the
 first beat of its priors reaches the hub: the sequencer then writes the
 newest configuration that the APB side has delivered into that bank of
 every partition, and the beat waits until the bank has drained (no slot of
-batch ``b-2`` is left in any pipeline). The warm start, every slot and the
-egress of batch ``b`` use that bank. A configuration written during traffic
+batch ``b-2`` is left in any pipeline). The warm start and every slot of
+batch ``b`` use that bank. The egress reads no configuration. A configuration written during traffic
 therefore takes effect at the first batch whose priors start after the
 transfer.
 
@@ -427,9 +431,10 @@ Memories
 
 Records are padded so that no SRAM word holds two subcarriers, because
 ``fakeram_256x128`` has no write mask. The priors store holds one batch.
-Subcarrier ``sc`` of batch ``b+1`` may be written once the last iteration of
-subcarrier ``sc`` of batch ``b`` has read its priors, so ``prior_ready``
-follows the reader. The warm-start store follows the same rule.
+Subcarrier ``sc`` of batch ``b+1`` may be written once the last-iteration
+command of subcarrier ``sc`` of batch ``b`` has reached the hub, so
+``prior_ready`` follows the reader. The warm-start store follows the same
+rule.
 
 Within one slot the exchange makes at most 5 priors reads, 4 warm-start
 reads and 4 warm-start writes. The soft-map units serve the exchange in two
