@@ -4,7 +4,7 @@ include flow/top.mk
 
 PYTHON ?= python3
 
-.PHONY: all cases model-test bench place
+.PHONY: all cases model-test bench place xcheck xcheck-fault
 
 all: place
 
@@ -20,3 +20,13 @@ model-test:
 # BENCH ON RTL
 bench:
 	signoff run signoff/sic_top.toml --only lock,design,bench --out build/signoff/bench
+
+# OWN CHECKS
+# Four-state run after reset; xcheck-fault must fail on a copy whose sequencer lost its resets.
+xcheck:
+	scripts/xcheck.sh build/xcheck rtl
+
+xcheck-fault:
+	rm -rf build/xcheck_fault && mkdir -p build/xcheck_fault && cp -r rtl build/xcheck_fault/rtl
+	sed -i "s/if (!rst_n)/if (1'b0)/" build/xcheck_fault/rtl/sic_sequencer.sv
+	! scripts/xcheck.sh build/xcheck_fault build/xcheck_fault/rtl

@@ -41,35 +41,6 @@ module sic_cluster (
   // Chains are stitched by the flow
   assign scan_out = '0;
 
-  // COMMAND REGISTER
-  logic       cmd_valid_q;
-  logic       cmd_run_q;
-  logic [1:0] cmd_pos_q;
-  logic [6:0] cmd_sc_q;
-  logic [2:0] cmd_rb_q;
-  logic       cmd_bank_q;
-  logic       cmd_inv_run_q;
-  logic       cmd_inv_bank_q;
-  logic [2:0] cmd_inv_rb_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      cmd_valid_q <= 1'b0;
-    else
-      cmd_valid_q <= cmd_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    cmd_run_q      <= cmd_run;
-    cmd_pos_q      <= cmd_pos;
-    cmd_sc_q       <= cmd_sc;
-    cmd_rb_q       <= cmd_rb;
-    cmd_bank_q     <= cmd_bank;
-    cmd_inv_run_q  <= cmd_inv_run;
-    cmd_inv_bank_q <= cmd_inv_bank;
-    cmd_inv_rb_q   <= cmd_inv_rb;
-  end
-
   // CONFIGURATION BANKS
   logic [3:0] modulation_bank [2];
 
@@ -83,8 +54,10 @@ module sic_cluster (
   end
 
   // SLOT STATE
-  // The column counter runs freely. A slot that is not followed by a new
-  // command after 16 cycles stops reading.
+  // The slot registers are the partition's input register for cmd_, so
+  // column 0 is read in the cycle after cmd_valid. The column counter runs
+  // freely, and a slot that is not followed by a new command after 16 cycles
+  // stops reading.
   logic       slot_run;
   logic       slot_inv_run;
   logic [1:0] slot_pos;
@@ -100,9 +73,9 @@ module sic_cluster (
       slot_run     <= 1'b0;
       slot_inv_run <= 1'b0;
       read_col     <= 4'd0;
-    end else if (cmd_valid_q) begin
-      slot_run     <= cmd_run_q;
-      slot_inv_run <= cmd_inv_run_q;
+    end else if (cmd_valid) begin
+      slot_run     <= cmd_run;
+      slot_inv_run <= cmd_inv_run;
       read_col     <= 4'd0;
     end else begin
       read_col <= read_col + 4'd1;
@@ -114,13 +87,13 @@ module sic_cluster (
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_valid_q) begin
-      slot_pos      <= cmd_pos_q;
-      slot_sc       <= cmd_sc_q;
-      slot_rb       <= cmd_rb_q;
-      slot_bank     <= cmd_bank_q;
-      slot_inv_bank <= cmd_inv_bank_q;
-      slot_inv_rb   <= cmd_inv_rb_q;
+    if (cmd_valid) begin
+      slot_pos      <= cmd_pos;
+      slot_sc       <= cmd_sc;
+      slot_rb       <= cmd_rb;
+      slot_bank     <= cmd_bank;
+      slot_inv_bank <= cmd_inv_bank;
+      slot_inv_rb   <= cmd_inv_rb;
     end
   end
 
@@ -131,12 +104,12 @@ module sic_cluster (
   always_ff @(posedge clk) begin
     if (!rst_n)
       previous_run <= 1'b0;
-    else if (cmd_valid_q)
-      previous_run <= cmd_run_q;
+    else if (cmd_valid)
+      previous_run <= cmd_run;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !cmd_valid_q || (cmd_inv_run_q == previous_run));
+    !cmd_valid || (cmd_inv_run == previous_run));
 
   // READ REQUESTS
   logic       read_inverse;
@@ -151,7 +124,10 @@ module sic_cluster (
   assign gram_read      = read_inverse ? slot_inv_run : slot_run;
   assign gram_bank      = read_inverse ? slot_inv_bank : slot_bank;
   assign gram_read_addr = {1'b0, read_inverse ? slot_inv_rb : slot_rb, read_col};
-  assign mf_read        = slot_run && (read_col == 4'd0);
+
+  // The matched-filter word is read in column 1, not 0, so that the next
+  // slot's word replaces it only after column 11 has formed the residual.
+  assign mf_read        = slot_run && (read_col == 4'd1);
   assign mf_read_addr   = {slot_bank, slot_sc};
   assign read_request   = {mf_read, gram_read && gram_bank, gram_read && !gram_bank};
 
@@ -207,68 +183,55 @@ module sic_cluster (
   );
 
   // COLUMN PIPELINE
-  // B: SRAM data out, C: capture register, D: lane registers, E: half
-  // products, F: terms, G: accumulators.
-  logic       stage_b_valid;
-  logic       stage_c_valid;
-  logic       stage_d_valid;
-  logic       stage_e_valid;
-  logic       stage_f_valid;
-  logic       stage_g_valid;
-  logic [3:0] stage_b_col;
-  logic [3:0] stage_c_col;
-  logic [3:0] stage_d_col;
-  logic [3:0] stage_e_col;
-  logic [3:0] stage_f_col;
-  logic [3:0] stage_g_col;
-  logic       stage_b_bank;
-  logic       stage_c_bank;
-  logic       stage_d_bank;
-  logic       stage_e_bank;
-  logic       stage_f_bank;
-  logic       stage_g_bank;
-  logic       mf_stage_b;
+  // B: SRAM data out, C: capture and operand, D: lane registers, E: half
+  // products, F: products, G: terms, H: accumulators.
+  localparam int STAGES = 7;
+
+  logic [STAGES-1:0] stage_valid;   // bit 0 is stage B
+  logic [3:0]        stage_col  [STAGES];
+  logic              stage_bank [STAGES];
+  logic              mf_stage_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_b_valid <= 1'b0;
-      stage_c_valid <= 1'b0;
-      stage_d_valid <= 1'b0;
-      stage_e_valid <= 1'b0;
-      stage_f_valid <= 1'b0;
-      stage_g_valid <= 1'b0;
-      stage_b_col   <= 4'd0;
-      stage_c_col   <= 4'd0;
-      stage_d_col   <= 4'd0;
-      stage_e_col   <= 4'd0;
-      stage_f_col   <= 4'd0;
-      stage_g_col   <= 4'd0;
-      mf_stage_b    <= 1'b0;
+      stage_valid <= '0;
+      mf_stage_b  <= 1'b0;
     end else begin
-      stage_b_valid <= gram_read;
-      stage_c_valid <= stage_b_valid;
-      stage_d_valid <= stage_c_valid;
-      stage_e_valid <= stage_d_valid;
-      stage_f_valid <= stage_e_valid;
-      stage_g_valid <= stage_f_valid;
-      stage_b_col   <= read_col;
-      stage_c_col   <= stage_b_col;
-      stage_d_col   <= stage_c_col;
-      stage_e_col   <= stage_d_col;
-      stage_f_col   <= stage_e_col;
-      stage_g_col   <= stage_f_col;
-      mf_stage_b    <= mf_read;
+      stage_valid <= {stage_valid[STAGES-2:0], gram_read};
+      mf_stage_b  <= mf_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_b_bank <= gram_bank;
-    stage_c_bank <= stage_b_bank;
-    stage_d_bank <= stage_c_bank;
-    stage_e_bank <= stage_d_bank;
-    stage_f_bank <= stage_e_bank;
-    stage_g_bank <= stage_f_bank;
+    stage_col[0]  <= read_col;
+    stage_bank[0] <= gram_bank;
+    for (int s = 1; s < STAGES; s++) begin
+      stage_col[s]  <= stage_col[s-1];
+      stage_bank[s] <= stage_bank[s-1];
+    end
   end
+
+  logic       stage_b_valid;
+  logic [3:0] stage_b_col;
+  logic       stage_d_valid;
+  logic [3:0] stage_d_col;
+  logic       stage_e_valid;
+  logic [3:0] stage_e_col;
+  logic       stage_g_valid;
+  logic [3:0] stage_g_col;
+  logic       stage_h_valid;
+  logic [3:0] stage_h_col;
+
+  assign stage_b_valid = stage_valid[0];
+  assign stage_b_col   = stage_col[0];
+  assign stage_d_valid = stage_valid[2];
+  assign stage_d_col   = stage_col[2];
+  assign stage_e_valid = stage_valid[3];
+  assign stage_e_col   = stage_col[3];
+  assign stage_g_valid = stage_valid[5];
+  assign stage_g_col   = stage_col[5];
+  assign stage_h_valid = stage_valid[6];
+  assign stage_h_col   = stage_col[6];
 
   // CAPTURE AT THE SRAM PINS
   // The Gram word goes into one register beside the SRAMs before it fans
@@ -279,7 +242,7 @@ module sic_cluster (
 
   always_ff @(posedge clk) begin
     if (stage_b_valid)
-      gram_word <= gram_rdata[stage_b_bank];
+      gram_word <= gram_rdata[stage_bank[0]];
   end
 
   always_ff @(posedge clk) begin
@@ -288,11 +251,9 @@ module sic_cluster (
   end
 
   // OPERAND SELECT
-  // The estimate is read two stages ahead of the lanes and the residual
-  // one stage ahead, so that the 48-way select, the residual select and
-  // the pre-adders fall in different cycles.
+  // Estimate j of the slot's entry is read in stage B of column j, two
+  // cycles after the command, and goes straight into the operand register.
   logic [27:0]        estimate;
-  logic [27:0]        estimate_q;
   logic signed [15:0] residual_re [LANES];
   logic signed [15:0] residual_im [LANES];
   logic signed [15:0] operand_re;
@@ -307,21 +268,16 @@ module sic_cluster (
     .dn_pos        (dn_pos),
     .dn_data       (dn_data),
     .read_pos      (slot_pos),
-    .read_layer    (read_col),
+    .read_layer    (stage_b_col),
     .read_estimate (estimate)
   );
 
   always_ff @(posedge clk) begin
-    if (slot_run)
-      estimate_q <= estimate;
-  end
-
-  always_ff @(posedge clk) begin
     if (stage_b_valid) begin
       if (stage_b_col < 4'd12) begin
-        operand_re  <= 16'(signed'(estimate_q[27:18]));
-        operand_im  <= 16'(signed'(estimate_q[17:8]));
-        operand_var <= estimate_q[7:0];
+        operand_re  <= 16'(signed'(estimate[27:18]));
+        operand_im  <= 16'(signed'(estimate[17:8]));
+        operand_var <= estimate[7:0];
       end else begin
         operand_re  <= residual_re[stage_b_col[1:0]];
         operand_im  <= residual_im[stage_b_col[1:0]];
@@ -343,8 +299,6 @@ module sic_cluster (
       .ROW (row)
     ) u_lane (
       .clk           (clk),
-      .stage_b_col   (stage_b_col),
-      .stage_c_valid (stage_c_valid),
       .coef_field    (gram_word[32*row +: 32]),
       .operand_re    (operand_re),
       .operand_sum   (operand_sum),
@@ -353,10 +307,11 @@ module sic_cluster (
       .stage_d_valid (stage_d_valid),
       .stage_d_col   (stage_d_col),
       .stage_e_valid (stage_e_valid),
-      .stage_f_valid (stage_f_valid),
-      .stage_f_col   (stage_f_col),
+      .stage_e_col   (stage_e_col),
       .stage_g_valid (stage_g_valid),
       .stage_g_col   (stage_g_col),
+      .stage_h_valid (stage_h_valid),
+      .stage_h_col   (stage_h_col),
       .matched_field (mf_word[32*row +: 32]),
       .residual_re   (residual_re[row]),
       .residual_im   (residual_im[row]),
@@ -369,13 +324,13 @@ module sic_cluster (
   // DEMAPPER
   logic demap_start;
 
-  assign demap_start = stage_g_valid && (stage_g_col == 4'd15);
+  assign demap_start = stage_h_valid && (stage_h_col == 4'd15);
 
   sic_demapper u_demapper (
     .clk        (clk),
     .rst_n      (rst_n),
     .start      (demap_start),
-    .modulation (modulation_bank[stage_g_bank]),
+    .modulation (modulation_bank[stage_bank[STAGES-1]]),
     .symbol_re  (symbol_re),
     .symbol_im  (symbol_im),
     .llr_scale  (llr_scale),

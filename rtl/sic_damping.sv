@@ -8,12 +8,15 @@ module sic_damping #(
   output logic signed [WIDTH-1:0] x_new
 );
 
-  logic signed [WIDTH:0]   difference;
-  logic signed [WIDTH+5:0] step;
+  // x_new lies between x_old and x_map, so 16 * x_new plus the dropped
+  // fraction fits in WIDTH + 4 bits and the sum may wrap above that.
+  logic [WIDTH+3:0] difference;
+  logic [WIDTH+3:0] sum;
 
-  assign difference = (WIDTH+1)'(x_map) - (WIDTH+1)'(x_old);
-  // beta = 16 is the only value with bit 4 set, so it bypasses the product
-  assign step       = beta[4] ? (WIDTH+6)'(difference) <<< 4 : difference * signed'({1'b0, beta[3:0]});
-  assign x_new      = x_old + step[WIDTH+3:4];
+  assign difference = (WIDTH+4)'(x_map) - (WIDTH+4)'(x_old);
+  assign sum        = {x_old, 4'd0} + difference * beta[3:0];
+
+  // beta = 16 is the only value with bit 4 set
+  assign x_new = beta[4] ? x_map : sum[WIDTH+3:4];
 
 endmodule

@@ -52,54 +52,60 @@ module sic_demapper (
     end
   end
 
-  // BIT METRICS
-  // |e| reaches 2048, so the metrics are formed in 13 bits and fit 12 after
-  function automatic logic signed [12:0] magnitude(input logic signed [11:0] value);
-    logic signed [12:0] wide;
-    wide = 13'(value);
-    return (wide < 0) ? -wide : wide;
-  endfunction
-
-  function automatic logic signed [11:0] outer_metric(input logic signed [11:0] value);
-    return 12'(13'sd256 - magnitude(value));
-  endfunction
-
-  function automatic logic signed [11:0] pair_metric(input logic signed [11:0] value);
-    logic signed [12:0] offset;
-    offset = magnitude(value) - 13'sd256;
-    if (offset < 0)
-      offset = -offset;
-    return 12'(13'sd128 - offset);
-  endfunction
-
-  logic signed [11:0] metric [6];   // L0, L1, L2 of the real part, then imaginary
-  logic        [7:0]  metric_scale;
+  // SCALED SYMBOL
+  // Every metric is e, 256 - |e| or 128 - ||e| - 256|, and w >= 0, so each
+  // metric times w follows from e*w and multiples of w without more products.
+  logic signed [19:0] product_re;
+  logic signed [19:0] product_im;
+  logic        [7:0]  scale;
+  logic               qam64;
 
   always_ff @(posedge clk) begin
-    if (|step[3:0]) begin
-      metric[0]    <= layer_re;
-      metric[1]    <= outer_metric(layer_re);
-      metric[2]    <= layer_qam64 ? pair_metric(layer_re) : 12'sd0;
-      metric[3]    <= layer_im;
-      metric[4]    <= outer_metric(layer_im);
-      metric[5]    <= layer_qam64 ? pair_metric(layer_im) : 12'sd0;
-      metric_scale <= layer_scale;
-    end
+    product_re <= layer_re * $signed({1'b0, layer_scale});
+    product_im <= layer_im * $signed({1'b0, layer_scale});
+    scale      <= layer_scale;
+    qam64      <= layer_qam64;
   end
 
-  // SCALE
-  logic signed [20:0] product [6];
+  // BIT METRICS
+  // |e*w| is never formed. The outer metric selects 256w - p or 256w + p on
+  // the sign of p, and the pair metric splits on whether |p| passes 256w.
+  function automatic logic signed [20:0] outer_scaled(input logic signed [19:0] product,
+                                                     input logic [7:0] weight);
+    logic signed [20:0] scale_256;
+    scale_256 = 21'(weight) <<< 8;
+    return product[19] ? scale_256 + 21'(product) : scale_256 - 21'(product);
+  endfunction
+
+  function automatic logic signed [20:0] pair_scaled(input logic signed [19:0] product,
+                                                    input logic [7:0] weight);
+    logic signed [20:0] scale_128;
+    logic signed [20:0] scale_384;
+    logic signed [20:0] outer;
+    scale_128 = 21'(weight) <<< 7;
+    scale_384 = 21'(weight) * 21'sd384;
+    outer     = outer_scaled(product, weight);
+    if (outer < 0)
+      return product[19] ? scale_384 + 21'(product) : scale_384 - 21'(product);
+    return product[19] ? -(scale_128 + 21'(product)) : 21'(product) - scale_128;
+  endfunction
+
+  logic signed [20:0] metric [6];   // L0, L1, L2 of the real part, then imaginary, times w
   logic signed [10:0] scaled [6];
 
   always_comb begin
-    for (int b = 0; b < 6; b++)
-      product[b] = 21'(metric[b]) * 21'($signed({1'b0, metric_scale}));
+    metric[0] = 21'(product_re);
+    metric[1] = outer_scaled(product_re, scale);
+    metric[2] = qam64 ? pair_scaled(product_re, scale) : 21'sd0;
+    metric[3] = 21'(product_im);
+    metric[4] = outer_scaled(product_im, scale);
+    metric[5] = qam64 ? pair_scaled(product_im, scale) : 21'sd0;
   end
 
   always_ff @(posedge clk) begin
     if (|step[4:1]) begin
       for (int b = 0; b < 6; b++)
-        scaled[b] <= product[b][20:10];
+        scaled[b] <= metric[b][20:10];
     end
   end
 

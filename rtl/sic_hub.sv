@@ -87,8 +87,7 @@ module sic_hub (
   end
 
   always_ff @(posedge clk) begin
-    command <= '{run: cmd_run, pos: cmd_pos, sc: cmd_sc, bank: cmd_bank, last: cmd_last,
-                 next_first: cmd_next_first, next_sc: cmd_next_sc};
+    command <= {cmd_run, cmd_pos, cmd_sc, cmd_bank, cmd_last, cmd_next_first, cmd_next_sc};
     if (up0_valid) up_word[0] <= up0_data;
     if (up1_valid) up_word[1] <= up1_data;
     if (up2_valid) up_word[2] <= up2_data;
@@ -114,13 +113,13 @@ module sic_hub (
   logic [2:0] queue_count;
   logic [5:0] cycle_count;
   logic       start;
-  logic [11:1] step;          // step s is cycle E - 5 + s, E the LLR arrival
+  logic [12:1] step;          // step s is cycle E - 5 + s, E the LLR arrival
   logic       pop;
   slot_t      head;
 
   assign head  = queue[read_index];
   assign start = (queue_count != 3'd0) && (queue_due[read_index] == cycle_count);
-  assign pop   = step[11];
+  assign pop   = step[12];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,7 +130,7 @@ module sic_hub (
       step        <= '0;
     end else begin
       cycle_count <= cycle_count + 6'd1;
-      step        <= {step[10:1], start};
+      step        <= {step[11:1], start};
       if (command_valid) begin
         write_index <= write_index + 2'd1;
       end
@@ -172,7 +171,7 @@ module sic_hub (
   logic         map_allowed;
 
   assign write_allowed = ~(step[2] | step[3] | step[4]);
-  assign map_allowed   = ~(start | (|step[7:1]));
+  assign map_allowed   = ~(start | (|step[8:1]));
 
   sic_hub_loader u_loader (
     .clk           (clk),
@@ -266,7 +265,7 @@ module sic_hub (
   // Word i of subcarrier sc is in SRAM i mod 2 at address 2*sc + i div 2.
   logic         old_read;
   logic         write_back;
-  logic [5:1]   warm_stage;
+  logic [6:1]   warm_stage;
   logic [6:0]   warm_sc;
   logic         warm_bank;
   logic         warm_write;
@@ -278,27 +277,27 @@ module sic_hub (
   logic [127:0] estimate_rdata [2];
   logic [447:0] old_word;
 
-  assign old_read   = send & (step[5] | step[6]);
-  assign write_back = exchange & (step[10] | step[11]);
-  assign warm_write = warm_stage[4] | warm_stage[5];
+  assign old_read   = send & (step[6] | step[7]);
+  assign write_back = exchange & (step[11] | step[12]);
+  assign warm_write = warm_stage[5] | warm_stage[6];
 
   always_comb begin
     if (old_read) begin
-      estimate_addr = {old_sc, step[6]};
+      estimate_addr = {old_sc, step[7]};
     end else if (write_back) begin
-      estimate_addr = {head.sc, step[11]};
+      estimate_addr = {head.sc, step[12]};
     end else begin
-      estimate_addr = {warm_sc, warm_stage[5]};
+      estimate_addr = {warm_sc, warm_stage[6]};
     end
   end
 
   assign estimate_ce = old_read | write_back | warm_write;
   assign estimate_we = ~old_read;
 
-  // The first half goes in the cycle after the output register loads and
-  // the second half in the cycle after that, while the register holds.
-  assign estimate_wdata[0] = (step[11] | warm_stage[5]) ? estimate_out[383:256] : estimate_out[127:0];
-  assign estimate_wdata[1] = (step[11] | warm_stage[5]) ? {64'd0, estimate_out[447:384]} : estimate_out[255:128];
+  // The first half goes in the cycle after layers 8 to 15 load the output
+  // register and the second half in the cycle after that, while it holds.
+  assign estimate_wdata[0] = (step[12] | warm_stage[6]) ? estimate_out[383:256] : estimate_out[127:0];
+  assign estimate_wdata[1] = (step[12] | warm_stage[6]) ? {64'd0, estimate_out[447:384]} : estimate_out[255:128];
 
   for (genvar s = 0; s < 2; s++) begin : g_estimate_sram
     sic_sram u_sram (
@@ -312,22 +311,23 @@ module sic_hub (
   end
 
   always_ff @(posedge clk) begin
-    if (step[6]) begin
+    if (step[7]) begin
       old_word[255:0] <= {estimate_rdata[1], estimate_rdata[0]};
     end
-    if (step[7]) begin
+    if (step[8]) begin
       old_word[447:256] <= {estimate_rdata[1][63:0], estimate_rdata[0]};
     end
   end
 
   // WARM START SEQUENCE
   // A record enters the units in two cycles (layers 0 to 7, then 8 to 15),
-  // loads the output register three cycles later and is written in two.
+  // loads the output register in the same two cycles three later and is
+  // written in the two after that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       warm_stage <= '0;
     end else begin
-      warm_stage <= {warm_stage[4:1], map_go};
+      warm_stage <= {warm_stage[5:1], map_go};
     end
   end
 
@@ -340,18 +340,16 @@ module sic_hub (
 
   // SOFT MAP UNITS
   // Unit u maps layer u in the first cycle of an item and layer u + 8 in the
-  // second. The second half skips the stage 2 register and loads the output
-  // register straight from the stage 2 logic, so both halves meet at edge 6.
+  // second. Stage 3 loads the output register directly, layers 0 to 7 one
+  // cycle ahead of layers 8 to 15, so both halves are in place at edge 7.
   logic        entry_exchange;
   logic        entry_second;
   logic        entry_bank;
-  logic        stage1_second;
-  logic        stage1_bank;
-  logic        stage2_second;
-  logic        stage2_bank;
-  logic        load_out;
-  logic [27:0] unit_estimate      [UNITS];
-  logic [27:0] unit_estimate_next [UNITS];
+  logic [2:0]  stage_second;     // stages 1 to 3
+  logic [2:0]  stage_bank;
+  logic        damp_stage;
+  logic        keep_stage;
+  logic [27:0] unit_estimate [UNITS];
 
   assign entry_exchange = step[6] | step[7];
   assign entry_second   = step[7] | (~entry_exchange & warm_stage[1]);
@@ -367,11 +365,12 @@ module sic_hub (
   end
 
   always_ff @(posedge clk) begin
-    stage1_second   <= entry_second;
-    stage1_bank     <= entry_bank;
-    stage2_second   <= stage1_second;
-    stage2_bank     <= stage1_bank;
+    stage_second <= {stage_second[1:0], entry_second};
+    stage_bank   <= {stage_bank[1:0], entry_bank};
   end
+
+  assign damp_stage = (step[9] | step[10]) & exchange;
+  assign keep_stage = (step[9] | step[10]) & send_warm;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     localparam int LOW  = u;
@@ -395,37 +394,41 @@ module sic_hub (
       end
     end
 
-    assign qam64 = stage1_second ? bank_mod[stage1_bank][HIGH] : bank_mod[stage1_bank][LOW];
-    assign x_old = stage2_second ? old_word[28*HIGH +: 28] : old_word[28*LOW +: 28];
+    assign qam64 = entry_second ? bank_mod[entry_bank][HIGH] : bank_mod[entry_bank][LOW];
+    assign x_old = stage_second[2] ? old_word[28*HIGH +: 28] : old_word[28*LOW +: 28];
 
     sic_soft_map u_soft_map (
-      .clk           (clk),
-      .extrinsic     (extrinsic),
-      .prior         (prior),
-      .qam64         (qam64),
-      .beta          (bank_beta[stage2_bank]),
-      .damp          ((step[8] | step[9]) & exchange),
-      .keep_old      ((step[8] | step[9]) & send_warm),
-      .x_old         (x_old),
-      .estimate_next (unit_estimate_next[u]),
-      .estimate      (unit_estimate[u])
+      .clk       (clk),
+      .extrinsic (extrinsic),
+      .prior     (prior),
+      .qam64     (qam64),
+      .beta      (bank_beta[stage_bank[2]]),
+      .damp      (damp_stage),
+      .keep_old  (keep_stage),
+      .old       (x_old),
+      .estimate  (unit_estimate[u])
     );
   end
 
   // OUTPUT REGISTER
+  logic       load_low;
+  logic       load_high;
   logic       dn_valid;
   logic [1:0] dn_pos;
 
-  assign load_out = (step[9] & send) | warm_stage[3];
+  assign load_low  = (step[9] & send) | warm_stage[3];
+  assign load_high = (step[10] & send) | warm_stage[4];
 
   always_ff @(posedge clk) begin
-    if (load_out) begin
-      for (int u = 0; u < UNITS; u++) begin
-        estimate_out[28*u +: 28]         <= unit_estimate[u];
-        estimate_out[28*(u+UNITS) +: 28] <= unit_estimate_next[u];
+    for (int u = 0; u < UNITS; u++) begin
+      if (load_low) begin
+        estimate_out[28*u +: 28] <= unit_estimate[u];
+      end
+      if (load_high) begin
+        estimate_out[28*(u+UNITS) +: 28] <= unit_estimate[u];
       end
     end
-    if (step[9]) begin
+    if (step[10]) begin
       dn_pos <= head.pos;
     end
   end
@@ -434,7 +437,7 @@ module sic_hub (
     if (!rst_n) begin
       dn_valid <= 1'b0;
     end else begin
-      dn_valid <= step[9] & send;
+      dn_valid <= step[10] & send;
     end
   end
 
@@ -489,7 +492,7 @@ module sic_hub (
       stat_prior_count <= 8'd0;
     end else begin
       stat_exch_err    <= (expected & (up_valid != 4'hf)) | (~expected & (up_valid != 4'h0));
-      stat_prior_count <= stat_prior_count + 8'(warm_stage[5]);
+      stat_prior_count <= stat_prior_count + 8'(warm_stage[6]);
     end
   end
 

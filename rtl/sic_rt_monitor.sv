@@ -15,7 +15,7 @@ module sic_rt_monitor (
 
   assign seen_now = seen | dn_valid;
 
-  // The value counts register edges, so a word that lands 7 cycles after up_valid reads 8
+  // The value counts register edges, so an estimate loaded at the end of cycle T+8 reads 9
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active     <= 1'b0;

@@ -1,15 +1,14 @@
-// Soft map of one layer a cycle in three pipeline stages, with damping.
+// Soft map of one layer a cycle: tanh lookup, three arithmetic stages and damping.
 module sic_soft_map (
   input  logic        clk,
   input  logic [35:0] extrinsic,       // LLR set, zero for a warm start
   input  logic [35:0] prior,           // LLR set
-  input  logic        qam64,           // stage 1
-  input  logic [4:0]  beta,            // stage 2
-  input  logic        damp,            // stage 2
-  input  logic        keep_old,        // stage 2
-  input  logic [27:0] x_old,           // stage 2
-  output logic [27:0] estimate_next,   // stage 2 result, unregistered
-  output logic [27:0] estimate
+  input  logic        qam64,
+  input  logic [4:0]  beta,            // stage 3
+  input  logic        damp,            // stage 3
+  input  logic        keep_old,        // stage 3
+  input  logic [27:0] old,             // stage 3
+  output logic [27:0] estimate         // stage 3 result, unregistered
 );
 
   // T[a] = round(127 * tanh(a / 8)), constant from a = 25 on
@@ -46,133 +45,205 @@ module sic_soft_map (
     return level;
   endfunction
 
-  // Squarer with the symmetric partial products folded into nine rows
-  function automatic logic [17:0] square(input logic [8:0] value);
-    logic [17:0] sum;
-    sum = 18'd0;
-    for (int i = 0; i < 9; i++) begin
-      if (value[i]) begin
-        sum = sum + (((18'(value) >> (i+1)) << 2 | 18'd1) << (2*i));
-      end
+  // Radix-4 digits of a level, each as negative, one and two (bit 7 is zero)
+  function automatic logic [11:0] booth_digits(input logic [6:0] value);
+    logic [8:0]  bits;
+    logic [11:0] digits;
+    bits = {1'b0, value, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      digits[3*k+2] = bits[2*k+2] & ~(bits[2*k+1] & bits[2*k]);
+      digits[3*k+1] = bits[2*k+1] ^ bits[2*k];
+      digits[3*k]   = (bits[2*k+2] & ~bits[2*k+1] & ~bits[2*k]) | (~bits[2*k+2] & bits[2*k+1] & bits[2*k]);
     end
-    return sum;
+    return digits;
   endfunction
 
   // PRIOR ADD AND TANH TABLE
   // Each bit is kept as sign and magnitude (t = -T[a] for a negative LLR),
-  // so the products below are unsigned.
+  // so the products below are unsigned. A negative LLR indexes the table with
+  // its one's complement plus one, a constant that folds into the table, so
+  // no negation sits between the adder and the lookup.
   logic [5:0] negative;
   logic [6:0] level [6];
-  logic [5:0] negative_next;
-  logic [6:0] level_next [6];
 
   for (genvar m = 0; m < 6; m++) begin : g_bit
     logic signed [6:0] llr;
-    logic        [6:0] magnitude;
+    logic        [5:0] complement;
 
-    assign llr              = 7'(signed'(extrinsic[6*m +: 6])) + 7'(signed'(prior[6*m +: 6]));
-    assign magnitude        = llr[6] ? 7'(-llr) : 7'(llr);
-    assign negative_next[m] = llr[6];
-    assign level_next[m]    = tanh_level(magnitude);
+    assign llr         = 7'(signed'(extrinsic[6*m +: 6])) + 7'(signed'(prior[6*m +: 6]));
+    assign negative[m] = llr[6];
+    assign complement  = ~llr[5:0];
+    assign level[m]    = llr[6] ? tanh_level({1'b0, complement} + 7'd1) : tanh_level({1'b0, llr[5:0]});
   end
 
-  logic [13:0] pair_level_next [2];    // T1 * T2 of each component
-
-  assign pair_level_next[0] = level_next[1] * level_next[2];
-  assign pair_level_next[1] = level_next[4] * level_next[5];
-
-  logic [13:0] pair_level [2];
+  logic modulation_64;
 
   always_ff @(posedge clk) begin
-    negative      <= negative_next;
-    level         <= level_next;
-    pair_level    <= pair_level_next;
+    modulation_64 <= qam64;
   end
 
-  // STAGE 1: MEAN MAGNITUDE AND SYMBOL ENERGY
-  logic       mean_negative  [2];
-  logic [8:0] mean_magnitude [2];
-  logic [17:0] energy        [2];
+  // Per component: mean magnitude M and symbol energy
+  logic        magnitude_sign [2];
+  logic [8:0]  magnitude      [2];
+  logic [17:0] energy_next    [2];
 
-  for (genvar part = 0; part < 2; part++) begin : g_stage1
-    logic               s0;
-    logic               s1;
-    logic               s2;
-    logic signed [7:0]  t1;
-    logic signed [7:0]  t2;
-    logic signed [14:0] t1_t2;
-    logic signed [7:0]  pair_ceiling;     // ceil(t1 * t2 / 128)
-    logic signed [10:0] level_sum;
-    logic        [9:0]  outer;            // m1, 132 to 893
-    logic        [17:0] mean_product;
-    logic signed [19:0] energy_sum;
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic        s0;
+    logic        s1;
+    logic        s2;
+    logic [6:0]  l0;
+    logic [6:0]  l1;
+    logic [6:0]  l2;
+    logic        pair_sign;
+    logic [13:0] pair_rounded_next;
+    logic [9:0]  base_next;
 
     assign s0 = negative[3*part];
     assign s1 = negative[3*part+1];
     assign s2 = negative[3*part+2];
-    assign t1 = s1 ? -signed'({1'b0, level[3*part+1]}) : signed'({1'b0, level[3*part+1]});
-    assign t2 = s2 ? -signed'({1'b0, level[3*part+2]}) : signed'({1'b0, level[3*part+2]});
+    assign l0 = level[3*part];
+    assign l1 = level[3*part+1];
+    assign l2 = level[3*part+2];
 
-    assign t1_t2        = (s1 ^ s2) ? -signed'({1'b0, pair_level[part]}) : signed'({1'b0, pair_level[part]});
-    assign pair_ceiling = (s1 ^ s2) ? -signed'({1'b0, pair_level[part][13:7]})
-                                    : signed'(8'((15'(pair_level[part]) + 15'd127) >> 7));
+    // P = |t1 * t2| from the radix-4 digits of T1. The 127 turns the later
+    // >> 7 into a ceiling when t1 * t2 is positive, which is what
+    // (t1 * (256 - t2)) >>> 7 needs.
+    logic [11:0] pair_digits;
 
-    // m1 = 512 - ((t1 * (256 - t2)) >>> 7) for 64-QAM and 2 * (256 - t1)
-    // for 16-QAM, which lets both modulations share the >> 8 of the mean.
-    assign level_sum = 11'sd512 - (11'(t1) <<< 1) + (qam64 ? 11'(pair_ceiling) : 11'sd0);
-    assign outer     = level_sum[9:0];
+    assign pair_sign   = s1 ^ s2;
+    assign pair_digits = booth_digits(l1);
 
-    assign mean_product = level[3*part] * outer + (s0 ? 18'd255 : 18'd0);
+    always_comb begin
+      pair_rounded_next = pair_sign ? 14'd0 : 14'd127;
+      for (int k = 0; k < 4; k++) begin
+        logic [13:0] row;
+        row = pair_digits[3*k+1] ? 14'(l2) : pair_digits[3*k] ? 14'({l2, 1'b0}) : 14'd0;
+        pair_rounded_next = pair_rounded_next + (((row ^ {14{pair_digits[3*k+2]}}) + 14'(pair_digits[3*k+2])) << (2*k));
+      end
+    end
 
-    assign energy_sum = (qam64 ? 20'sd86016 : 20'sd81920) - (20'(t1) <<< 9)
-                      + (qam64 ? (20'(t1_t2) <<< 1) - (20'(t2) <<< 7) : 20'sd0);
+    // 512 - 2 * t1, which is also m1 (doubled) for 16-QAM
+    assign base_next = s1 ? 10'd512 + {2'b00, l1, 1'b0} : 10'd512 - {2'b00, l1, 1'b0};
+
+    logic        mean_sign;
+    logic [11:0] mean_digits;
+    logic        pair_negative;
+    logic [13:0] pair_rounded;
+    logic [9:0]  base;
+    logic        t2_negative;
+    logic [6:0]  t2_level;
 
     always_ff @(posedge clk) begin
-      mean_negative[part]  <= s0;
-      mean_magnitude[part] <= mean_product[16:8];
-      energy[part]         <= energy_sum[17:0];
+      mean_sign     <= s0;
+      mean_digits   <= booth_digits(l0);
+      pair_negative <= pair_sign;
+      pair_rounded  <= pair_rounded_next;
+      base          <= base_next;
+      t2_negative   <= s2;
+      t2_level      <= l2;
+    end
+
+    // STAGE 1: MEAN MAGNITUDE AND SYMBOL ENERGY
+    // m1 = 512 - ((t1 * (256 - t2)) >>> 7) = base + ceil(t1 * t2 / 128) for
+    // 64-QAM. The mean magnitude takes 255 before the shift when t0 is
+    // negative, so that M = -((t0 * m1) >>> 8) rounds the same way.
+    logic [6:0]  pair_ceiling;
+    logic [9:0]  outer;
+    logic [16:0] mean_product;
+    logic [17:0] pair_term;
+    logic [17:0] t2_term;
+
+    assign pair_ceiling = pair_rounded[13:7];
+    assign outer        = base + (modulation_64 ? (pair_negative ? 10'd0 - 10'(pair_ceiling) : 10'(pair_ceiling)) : 10'd0);
+
+    always_comb begin
+      mean_product = mean_sign ? 17'd255 : 17'd0;
+      for (int k = 0; k < 4; k++) begin
+        logic [16:0] row;
+        row = mean_digits[3*k+1] ? 17'(outer) : mean_digits[3*k] ? 17'({outer, 1'b0}) : 17'd0;
+        mean_product = mean_product + (((row ^ {17{mean_digits[3*k+2]}}) + 17'(mean_digits[3*k+2])) << (2*k));
+      end
+    end
+
+    // e2 = 256 * base - 45056 + 2 * t1 * t2 - 128 * t2 for 64-QAM and
+    // 256 * base - 49152 for 16-QAM, from 4,990 to 199,554
+    assign pair_term = pair_negative ? 18'd0 - 18'({pair_rounded, 1'b0}) : 18'({pair_rounded, 1'b0}) - 18'd254;
+    assign t2_term   = t2_negative ? 18'({t2_level, 7'd0}) : 18'd0 - 18'({t2_level, 7'd0});
+
+    assign energy_next[part] = {base, 8'd0} + (modulation_64 ? pair_term + t2_term - 18'd45056 : 18'd0 - 18'd49152);
+    assign magnitude[part]      = mean_product[16:8];
+    assign magnitude_sign[part] = mean_sign;
+  end
+
+  logic       mean_negative [2];
+  logic [8:0] mean_magnitude [2];
+  logic [18:0] energy;
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      mean_negative[part]  <= magnitude_sign[part];
+      mean_magnitude[part] <= magnitude[part];
+    end
+    energy         <= {1'b0, energy_next[0]} + {1'b0, energy_next[1]};
+  end
+
+  // STAGE 2: MEAN AND VARIANCE
+  // e2 - mean^2 is at least 261 for every pair of table levels, so the clamp
+  // at zero of each component never acts and both squares come off one sum.
+  // Each squarer folds the symmetric partial products into nine rows.
+  logic [18:0] square_rows [2][9];
+  logic [18:0] variance_sum;
+  logic signed [9:0] mean_map [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_square
+    for (genvar i = 0; i < 9; i++) begin : g_row
+      assign square_rows[part][i] = {19{mean_magnitude[part][i]}}
+                                  & ((19'(mean_magnitude[part] >> (i+1)) << (2*i+2)) | (19'd1 << (2*i)));
+    end
+    assign mean_map[part] = mean_negative[part] ? -signed'({1'b0, mean_magnitude[part]})
+                                                : signed'({1'b0, mean_magnitude[part]});
+  end
+
+  always_comb begin
+    variance_sum = energy;
+    for (int part = 0; part < 2; part++) begin
+      for (int i = 0; i < 9; i++) begin
+        variance_sum = variance_sum - square_rows[part][i];
+      end
     end
   end
 
-  // STAGE 2: VARIANCE
-  logic signed [9:0] mean     [2];
-  logic        [17:0] variance [2];
-  logic        [18:0] variance_sum;
-  logic        [7:0]  variance_map;
+  logic signed [9:0] mean_real;
+  logic signed [9:0] mean_imag;
+  logic [7:0]        variance_map;
 
-  for (genvar part = 0; part < 2; part++) begin : g_stage2
-    logic [18:0] difference;
-
-    assign mean[part]     = mean_negative[part] ? -signed'({1'b0, mean_magnitude[part]})
-                                                : signed'({1'b0, mean_magnitude[part]});
-    assign difference     = {1'b0, energy[part]} - {1'b0, square(mean_magnitude[part])};
-    assign variance[part] = difference[18] ? 18'd0 : difference[17:0];
+  always_ff @(posedge clk) begin
+    mean_real    <= mean_map[0];
+    mean_imag    <= mean_map[1];
+    variance_map <= variance_sum[18] ? 8'd255 : variance_sum[17:10];
   end
 
-  assign variance_sum = {1'b0, variance[0]} + {1'b0, variance[1]};
-  assign variance_map = variance_sum[18] ? 8'd255 : variance_sum[17:10];
-
-  // DAMPING
+  // STAGE 3: DAMPING
   logic signed [9:0] damped_real;
   logic signed [9:0] damped_imag;
   logic signed [8:0] damped_variance;
 
   sic_damping #(.WIDTH(10)) u_damp_real (
-    .x_old (x_old[27:18]),
-    .x_map (mean[0]),
+    .x_old (old[27:18]),
+    .x_map (mean_real),
     .beta  (beta),
     .x_new (damped_real)
   );
 
   sic_damping #(.WIDTH(10)) u_damp_imag (
-    .x_old (x_old[17:8]),
-    .x_map (mean[1]),
+    .x_old (old[17:8]),
+    .x_map (mean_imag),
     .beta  (beta),
     .x_new (damped_imag)
   );
 
   sic_damping #(.WIDTH(9)) u_damp_variance (
-    .x_old ({1'b0, x_old[7:0]}),
+    .x_old ({1'b0, old[7:0]}),
     .x_map ({1'b0, variance_map}),
     .beta  (beta),
     .x_new (damped_variance)
@@ -180,16 +251,12 @@ module sic_soft_map (
 
   always_comb begin
     if (damp) begin
-      estimate_next = {damped_real, damped_imag, damped_variance[7:0]};
+      estimate = {damped_real, damped_imag, damped_variance[7:0]};
     end else if (keep_old) begin
-      estimate_next = x_old;
+      estimate = old;
     end else begin
-      estimate_next = {mean[0], mean[1], variance_map};
+      estimate = {mean_real, mean_imag, variance_map};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    estimate <= estimate_next;
   end
 
 endmodule

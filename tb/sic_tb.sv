@@ -582,7 +582,7 @@ module sic_tb;
     if (status[31:16] != 16'(llr_index / RECORD_BEATS))
       report_error($sformatf("STATUS records %0d, expected %0d", status[31:16], llr_index / RECORD_BEATS));
     apb_expect(ADDR_ERR, 32'd0, "ERR at the end of the run");
-    apb_expect(ADDR_RT, 32'd8, "RT at the end of the run");
+    apb_expect(ADDR_RT, 32'd9, "RT at the end of the run");
   endtask
 
   function automatic bit configs_equal();
