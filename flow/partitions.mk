@@ -1,24 +1,37 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 .DELETE_ON_ERROR:
+
+# The top reads the partitions' views from the placed database until the
+# routed one exists (ABSTRACT_STAGE=6_final).
+ABSTRACT_STAGE ?= 4_place
+VIEW_CORNERS = slow typical fast
+views = $(BUILD_ROOT)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(1)/$(1)_$(corner).lib)
+
 .PHONY: synth-cluster floorplan-cluster pdn-cluster place-cluster picture-cluster \
-        synth-hub floorplan-hub pdn-hub place-hub picture-hub partitions FORCE
+        scan-sim-cluster abstract-cluster \
+        synth-hub floorplan-hub pdn-hub place-hub picture-hub scan-sim-hub abstract-hub \
+        partitions FORCE
 
 synth-cluster: $(BUILD_ROOT)/sic_cluster/1_2_yosys.v
 floorplan-cluster: $(BUILD_ROOT)/sic_cluster/2_floorplan.odb
 pdn-cluster: $(BUILD_ROOT)/sic_cluster/3_pdn.odb
 place-cluster: $(BUILD_ROOT)/sic_cluster/4_place.odb
 picture-cluster: $(BUILD_ROOT)/sic_cluster/4_place.png
+scan-sim-cluster: scan-sim-sic_cluster
+abstract-cluster: $(call views,sic_cluster)
 
 synth-hub: $(BUILD_ROOT)/sic_hub/1_2_yosys.v
 floorplan-hub: $(BUILD_ROOT)/sic_hub/2_floorplan.odb
 pdn-hub: $(BUILD_ROOT)/sic_hub/3_pdn.odb
 place-hub: $(BUILD_ROOT)/sic_hub/4_place.odb
 picture-hub: $(BUILD_ROOT)/sic_hub/4_place.png
+scan-sim-hub: scan-sim-sic_hub
+abstract-hub: $(call views,sic_hub)
 
 partitions: place-cluster place-hub
 
-FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl)
+FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl scan.tcl)
 
 # A stage reruns only when the content of its inputs or its settings changes.
 # Each .sha file is rewritten only when the hash moves, so make sees a new date
@@ -31,7 +44,7 @@ FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl)
 FORCE:
 
 SYNTH_SETTINGS = $(foreach name,CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS SYNTH_HDL_FRONTEND \
-  SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE ADDITIONAL_LEFS \
+  ABC_AREA SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE ADDITIONAL_LEFS \
   ADDITIONAL_LIBS SYNTH_DONT_USE,$(name)=$($(name)))
 
 # ORFS keeps its own date-based bookkeeping, so its results are cleared first.
@@ -66,12 +79,34 @@ $(BUILD_ROOT)/$(1)/4_place.png: $(BUILD_ROOT)/$(1)/4_place.odb $(PROJECT_ROOT)/f
 	  openroad -exit -no_init -threads $(OPENROAD_THREADS) flow/lib/picture.tcl
 endef
 
+define scan_sim
+.PHONY: scan-sim-$(1)
+scan-sim-$(1): $(BUILD_ROOT)/$(1)/4_place.odb
+	cd $(PROJECT_ROOT) && python3 scripts/scan_shift_sim.py --odb $(BUILD_ROOT)/$(1)/4_place.odb --top $(1) \
+	  --chains $(BUILD_ROOT)/$(1)/scan_chains.txt --work $(BUILD_ROOT)/$(1)/scan_sim
+endef
+
+define abstract
+$(BUILD_ROOT)/$(1)/$(1).lef: $(BUILD_ROOT)/$(1)/$(ABSTRACT_STAGE).odb $(PROJECT_ROOT)/flow/lib/abstract.tcl
+	cd $(PROJECT_ROOT) && BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(ASAP7_DIR) \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=lef openroad -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(BUILD_ROOT)/$(1)/logs/abstract_lef.log flow/lib/abstract.tcl
+
+$(BUILD_ROOT)/$(1)/$(1)_%.lib: $(BUILD_ROOT)/$(1)/$(ABSTRACT_STAGE).odb $(PROJECT_ROOT)/flow/lib/abstract.tcl \
+    $(PROJECT_ROOT)/constraints/$(1).sdc
+	cd $(PROJECT_ROOT) && BUILD_DIR=$(BUILD_ROOT)/$(1) PLATFORM_DIR=$(ASAP7_DIR) \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$$* openroad -exit -no_init -threads $(OPENROAD_THREADS) \
+	  -log $(BUILD_ROOT)/$(1)/logs/abstract_$$*.log flow/lib/abstract.tcl
+endef
+
 define partition
 $(call synthesis,$(1),$(2))
 $(call stage,$(1),2_floorplan,$(BUILD_ROOT)/$(1)/1_2_yosys.v,floorplan)
 $(call stage,$(1),3_pdn,$(BUILD_ROOT)/$(1)/2_floorplan.odb,pdn)
 $(call stage,$(1),4_place,$(BUILD_ROOT)/$(1)/3_pdn.odb,place,$(PROJECT_ROOT)/constraints/$(1).sdc)
 $(call picture,$(1))
+$(call scan_sim,$(1))
+$(call abstract,$(1))
 endef
 
 $(eval $(call partition,sic_cluster,$(CLUSTER_RTL)))

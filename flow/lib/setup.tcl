@@ -5,7 +5,9 @@ set sram_master fakeram_256x128
 set sram_halo 2.0
 set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+# Synthesis also bars SDF*, but once the flops are swapped the resizer must be
+# free to size the scan flops.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 proc read_libraries {{corners {}}} {
   global platform sram_master
@@ -20,7 +22,7 @@ proc read_libraries {{corners {}}} {
   # A cell library comes first so that the session keeps ps and fF.
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT} {
       foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                       OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \

@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_libraries
 read_verilog $build/1_2_yosys.v
@@ -7,9 +8,18 @@ link_design sic_cluster
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The swap comes first because the scan flops are larger and the outline is
+# sized from the cells as they will be placed.
+scan_swap_flops
+
 # OUTLINE
 # The planned cluster is 99 um wide and 130 um high. We keep that shape and
-# size the core for 54% utilization from the synthesized cells and the SRAMs.
+# size the core for 54% utilization, SRAMs included, from the cells after the
+# scan swap. The four-lane RTL synthesizes to 5,795 um2 of cells, 6,115 um2
+# after the swap, and the SRAMs add 3 x 1,404 um2. The core then needs
+# (6,115 + 4,213) / 0.54 = 19,126 um2, or 119.7 x 159.8 um once snapped to
+# sites and rows, and the die is 121.8 x 164.2 um.
 set cell_count 0
 set cell_area 0.0
 set sram_area 0.0
@@ -25,12 +35,21 @@ foreach inst [$block getInsts] {
 }
 set utilization 0.54
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * 99.0 / 130.0)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
 
 # Margins are whole rows and sites, and keep the M4 track grid on the SRAM pins.
 set margin_x 1.08
 set margin_y 2.16
+
+# The pin window must end 2 um below the SRAM band, which sits up to a row
+# below the core edge, so the core grows taller than the planned shape where
+# the window needs it.
+set sram_lef [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram_lef getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_lef getHeight]) / $dbu}]
+set window_height [expr {2.0 + [group_height * M4] + 7 * 0.5}]
+set core_height [expr {max(sqrt($core_area * 130.0 / 99.0), $window_height + 2.0 + 2.16 + $sram_height)}]
+set core_height [expr {2.16 * ceil($core_height / 2.16 - 1e-6)}]
+set core_width [snap [expr {$core_area / $core_height + $site_width}] $site_width]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
@@ -39,10 +58,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
-# All three stand against the north edge. The Gram banks face each other over
-# a channel that holds the read capture registers, and the lanes sit below
-# them. The matched-filter SRAM stands back to back with Gram bank 1 and faces
-# the east column, where the estimate registers and the pin window are.
+# The three SRAMs stand in a band against the north edge. M1 to M4 are
+# blocked over them and M5 is vertical, so no route can cross the band from
+# west to east. Each SRAM therefore faces a channel that is open to the
+# south, where the lanes and the pins are. The Gram banks face each other
+# over the west channel, which holds the read capture and the four lane
+# copies and gets 60% of the free width. The matched-filter SRAM stands
+# against the east edge and faces the east channel. No logic is enclosed
+# between a macro and the outline.
 set gram_banks [sram_matching {gram}]
 set matched_filter [sram_matching {u_mf/}]
 if {[llength $gram_banks] != 2 || [llength $matched_filter] != 1} {
@@ -51,17 +74,15 @@ if {[llength $gram_banks] != 2 || [llength $matched_filter] != 1} {
 lassign $gram_banks gram0 gram1
 set srams [sram_instances]
 
-set sram_width [expr {double([[$gram0 getMaster] getWidth]) / $dbu}]
-set sram_height [expr {double([[$gram0 getMaster] getHeight]) / $dbu}]
-set channel 16.2
 set sram_y [snap [expr {$margin_y + $core_height - $sram_height}] 2.16]
 set gram0_x $margin_x
-set gram1_x [snap [expr {$gram0_x + $sram_width + $channel}] $site_width]
-set filter_x [snap [expr {$gram1_x + $sram_width + 1.08}] $site_width]
+set filter_x [snap [expr {$margin_x + $core_width - $sram_width}] $site_width]
+set free_width [expr {$filter_x - $gram0_x - 2 * $sram_width}]
+set gram1_x [snap [expr {$gram0_x + $sram_width + 0.6 * $free_width}] $site_width]
 
 place_macro -macro_name [$gram0 getName] -location [list $gram0_x $sram_y] -orientation MY
 place_macro -macro_name [$gram1 getName] -location [list $gram1_x $sram_y] -orientation R0
-place_macro -macro_name [$matched_filter getName] -location [list $filter_x $sram_y] -orientation MY
+place_macro -macro_name [$matched_filter getName] -location [list $filter_x $sram_y] -orientation R0
 foreach sram $srams {
   $sram setPlacementStatus FIRM
 }
@@ -75,6 +96,11 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 set y [expr {$margin_y + 2.0}]
 foreach group {{cmd_* rst_n} wr_* dn_* clk up_* cfg_* scan_*} {
   set y [expr {[place_pin_group $group east $y M4] + 0.5}]
+}
+# The matched-filter SRAM stands against the east edge, where a pin could
+# only be reached around the macro, so the window must end below the band.
+if {$y > $sram_y - 2.0} {
+  error [format "pin window ends at %.2f um, within 2 um of the SRAM band at %.2f um" $y $sram_y]
 }
 
 # REPORT

@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_libraries
 read_verilog $build/1_2_yosys.v
@@ -7,10 +8,19 @@ link_design sic_hub
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN FLOPS
+# The swap comes first because the scan flops are larger and the outline is
+# sized from the cells as they will be placed.
+scan_swap_flops
+
 # OUTLINE
-# The hub must stop about 20 um short of the die's north and south edges, so
-# its height stays at the planned 245 um and the width follows from 46%
-# utilization, which leaves the crossbar its wiring room.
+# The hub keeps the planned height of 245 um, so that the top keeps routing
+# bands above and below it, and the width follows from 46% utilization,
+# which leaves the crossbar its wiring room. The RTL with sixteen soft-map
+# units synthesizes to 6,905 um2 of cells, 7,203 um2 after the scan swap, and
+# the four SRAMs add 5,618 um2. The core then needs
+# (7,203 + 5,618) / 0.46 = 27,872 um2, or 116.3 x 239.8 um, and the die is
+# 118.4 x 244.1 um.
 set cell_count 0
 set cell_area 0.0
 set sram_area 0.0

@@ -1,13 +1,24 @@
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
 load_stage 3_pdn.odb slow
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.60
+# One timing-driven pass, at 64% overflow. With scan flops in, a second pass
+# near the end of placement ran for over 15 minutes without progress.
+global_placement -timing_driven -routability_driven -density 0.60 \
+  -timing_driven_net_reweight_overflow 64
+
+# SCAN CHAINS
+scan_stitch_chains {clk {0 1 2 3}} $build/scan_chains.txt
 
 # REPAIR
+# The resizer leaves a net under case analysis alone, so scan_en is freed
+# while repair_design builds its buffer tree to the SE pins.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 stage_report 4_place_repaired {
   {report_worst_slack -max -digits 1}
   {report_tns -digits 1}
@@ -30,4 +41,4 @@ stage_report 4_place [list \
   {report_cell_usage} \
   {report_check_types -max_slew -max_capacitance -max_fanout -violators} \
   {report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1} \
-  {global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $build/reports/4_place_congestion.rpt}]
+  {global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/4_place_congestion.rpt}]
