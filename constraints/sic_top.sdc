@@ -30,7 +30,7 @@ if {$sdc_mode eq "shift"} {
   # Shift mode holds every scan flop on its scan input.
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Functional mode never shifts, so the scan inputs are not timed.
+  # Functional mode never shifts, so the scan multiplexers pass only functional data.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -80,8 +80,10 @@ if {$sdc_mode eq "shift"} {
   port_budget clk 4500 $scan_clk_in $scan_clk_out
   port_budget pclk 4500 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 } else {
-  port_budget clk 0 $scan_clk_in $scan_clk_out
-  port_budget pclk 0 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
+  # Functional mode never shifts, but bits 4 to 23 run straight to partition scan pins. They
+  # keep half a period each way, like every other partition port.
+  port_budget clk [expr {round($clk_period / 2.0 - 0.5)}] $scan_clk_in $scan_clk_out
+  port_budget pclk [expr {round($pclk_period / 2.0 - 0.5)}] [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 }
 
 # ASYNCHRONOUS INPUTS

@@ -4,41 +4,69 @@ TOP_BUILD = $(BUILD_ROOT)/sic_top
 TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
 
 # PARTITION ABSTRACTS
+# Any abstract and slow-corner timing model of the partitions can stand here, for example
+# CLUSTER_LEF=build/top2/sic_cluster.lef on the command line.
 CLUSTER_LEF ?= $(BUILD_ROOT)/sic_cluster/sic_cluster.lef
-CLUSTER_LIB ?= $(BUILD_ROOT)/sic_cluster/sic_cluster.lib
+CLUSTER_LIB ?= $(BUILD_ROOT)/sic_cluster/sic_cluster_slow.lib
 HUB_LEF ?= $(BUILD_ROOT)/sic_hub/sic_hub.lef
-HUB_LIB ?= $(BUILD_ROOT)/sic_hub/sic_hub.lib
+HUB_LIB ?= $(BUILD_ROOT)/sic_hub/sic_hub_slow.lib
 
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7_DIR) \
-  CLUSTER_LEF=$(CLUSTER_LEF) CLUSTER_LIB="$(wildcard $(CLUSTER_LIB))" \
-  HUB_LEF=$(HUB_LEF) HUB_LIB="$(wildcard $(HUB_LIB))"
+  CLUSTER_LEF=$(abspath $(CLUSTER_LEF)) CLUSTER_LIB="$(abspath $(wildcard $(CLUSTER_LIB)))" \
+  HUB_LEF=$(abspath $(HUB_LEF)) HUB_LIB="$(abspath $(wildcard $(HUB_LIB)))"
 
-.PHONY: synth-top floorplan-top pdn-top place-top check-top early-top picture-top
+.DELETE_ON_ERROR:
+.PHONY: synth-top floorplan-top pdn-top place-top check-top early-top picture-top FORCE
 
 synth-top: $(TOP_BUILD)/1_2_yosys.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or its settings changes, not their dates.
+$(TOP_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(STAGE_INPUTS)) | sed 's| .*/| |'; echo '$(STAGE_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # SYNTHESIS
-# The partitions are black boxes here, so only their RTL ports are read.
-$(TOP_BUILD)/1_2_yosys.v: $(TOP_RTL) $(PROJECT_ROOT)/flow/common.mk \
-    $(PROJECT_ROOT)/flow/sic_top/config.mk $(PROJECT_ROOT)/constraints/sic_top.sdc
+TOP_SYNTH_SETTINGS = $(foreach name,CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS SYNTH_HDL_FRONTEND \
+  SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE SYNTH_DONT_USE,$(name)=$($(name)))
+
+$(TOP_BUILD)/stamps/1_synth.sha: STAGE_INPUTS = $(TOP_RTL) $(PROJECT_ROOT)/flow/common.mk \
+  $(PROJECT_ROOT)/flow/sic_top/config.mk $(PROJECT_ROOT)/constraints/sic_top.sdc
+$(TOP_BUILD)/stamps/1_synth.sha: STAGE_SETTINGS = $(notdir $(TOP_RTL)) $(TOP_SYNTH_SETTINGS)
+
+# The partitions are black boxes here, so only their RTL ports are read. ORFS keeps its own
+# date-based bookkeeping, so its results are cleared first.
+$(TOP_BUILD)/1_2_yosys.v: $(TOP_BUILD)/stamps/1_synth.sha
 	rm -rf $(TOP_BUILD)/objects $(TOP_BUILD)/1_*
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/sic_top/config.mk \
-	  TOP_RTL="$(TOP_RTL)" CLUSTER_LEF=$(CLUSTER_LEF) HUB_LEF=$(HUB_LEF) \
+	  TOP_RTL="$(TOP_RTL)" CLUSTER_LEF=$(abspath $(CLUSTER_LEF)) HUB_LEF=$(abspath $(HUB_LEF)) \
 	  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_BUILD) \
 	  LOG_DIR=$(TOP_BUILD)/logs REPORTS_DIR=$(TOP_BUILD)/reports \
-	  OBJECTS_DIR=$(TOP_BUILD)/objects \
+	  OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(OPENROAD_THREADS) \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(TOP_BUILD)/1_2_yosys.v
 	# slang hands the partitions' local parameters to their black-box instances, and OpenSTA
 	# rejects a parameterized instance of a macro, so they are dropped from the netlist.
-	perl -0pi -e 's/^(\s*sic_(?:cluster|hub)) #\(.*?\n\s*\) (u_\w+)/$$1 $$2/gms' $@
+	perl -ni -e 'if (/^( *sic_(?:cluster|hub)) #\($$/) { $$head = $$1; next }' \
+	  -e 'if (defined $$head) { if (/^ *\) (u_\w+ \($$)/) { print "$$head $$1\n"; undef $$head } next }' \
+	  -e 'print' $@
+	! grep -q '^ *sic_\(cluster\|hub\) #(' $@
+	touch $@
 
 # OWN STAGES
+TOP_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, sic_top/setup.tcl sic_top/config.mk lib/scan.tcl)
+
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(2) $(PROJECT_ROOT)/flow/sic_top/$(3).tcl $(4)
+$(TOP_BUILD)/stamps/$(1).sha: $(2) $(4)
+$(TOP_BUILD)/stamps/$(1).sha: STAGE_INPUTS = $(2) $(PROJECT_ROOT)/flow/sic_top/$(3).tcl $(TOP_SCRIPTS) $(4)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	cd $(PROJECT_ROOT) && $(TOP_ENV) openroad -exit -no_init -threads $(OPENROAD_THREADS) \
 	  -log $(TOP_BUILD)/logs/$(1).log flow/sic_top/$(3).tcl
@@ -46,7 +74,8 @@ endef
 
 $(eval $(call top_stage,2_floorplan,$(TOP_BUILD)/1_2_yosys.v,floorplan,$(CLUSTER_LEF) $(HUB_LEF)))
 $(eval $(call top_stage,3_pdn,$(TOP_BUILD)/2_floorplan.odb,pdn))
-$(eval $(call top_stage,4_place,$(TOP_BUILD)/3_pdn.odb,place,$(PROJECT_ROOT)/constraints/sic_top.sdc))
+$(eval $(call top_stage,4_place,$(TOP_BUILD)/3_pdn.odb,place,$(PROJECT_ROOT)/constraints/sic_top.sdc \
+  $(wildcard $(CLUSTER_LIB) $(HUB_LIB))))
 
 # CHECKS
 TOP_CHECK_DB ?= $(TOP_BUILD)/4_place.odb
@@ -56,7 +85,8 @@ check-top: $(TOP_CHECK_DB)
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 early-top: $(TOP_BUILD)/1_2_yosys.v
-	cd $(PROJECT_ROOT) && signoff run signoff/sic_top.toml --early $(TOP_BUILD)/1_2_yosys.v
+	cd $(PROJECT_ROOT) && signoff run signoff/sic_top.toml --early $(TOP_BUILD)/1_2_yosys.v \
+	  --out $(BUILD_ROOT)/signoff/sic_top.early
 
 picture-top: $(TOP_BUILD)/4_place.odb
 	cd $(PROJECT_ROOT) && $(TOP_ENV) $(PYTHON_EXE) flow/sic_top/picture.py

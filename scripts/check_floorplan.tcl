@@ -5,6 +5,11 @@ set layer_target {sic_cluster M5 sic_hub M6 sic_top M7}
 set slvt_limit 0.32
 set channel_limit 12.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set chain_target {
+  sic_cluster {0 clk 1 clk 2 clk 3 clk}
+  sic_hub {0 clk 1 clk 2 clk 3 clk}
+  sic_top {0 clk 1 clk 2 clk 3 pclk}
+}
 set orientation_target {u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180 u_hub R0}
 set pin_side_target {
   sic_cluster {E {*}}
@@ -351,8 +356,10 @@ if {$level eq "sic_top"} {
   }
 
   set shapes 0
+  set grid_wires 0
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
+      incr grid_wires
       foreach shape [$swire getWires] {
         if {[$shape xMax] <= $kx1 || [$shape xMin] >= $kx2 || [$shape yMax] <= $ky1 || [$shape yMin] >= $ky2} continue
         if {[$shape isVia]} {
@@ -370,7 +377,9 @@ if {$level eq "sic_top"} {
       }
     }
   }
-  if {$shapes} {
+  if {!$grid_wires} {
+    skip keepout_grid "the design has no power grid yet"
+  } elseif {$shapes} {
     fail keepout_grid "$shapes supply shapes on M1 to M7 in the keep-out"
   } else {
     pass keepout_grid "no supply shape on M1 to M7 in the keep-out"
@@ -379,16 +388,138 @@ if {$level eq "sic_top"} {
 }
 
 # SCAN
-set scan_cells 0
+# The chains are read from the file that scan_stitch_chains writes beside the database, and
+# each is traced through the SI pins of the database itself.
+source flow/lib/scan.tcl
+set scan_flops {}
+set stitched 0
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_cells
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+      incr stitched
+    }
   }
 }
-if {$scan_cells} {
-  fail scan "$scan_cells scan flops are in the design, and no chain check is written yet"
+set chain_file [file join [file dirname $design] scan_chains.txt]
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set chain_file $::env(SCAN_CHAINS)
+}
+
+if {![llength $scan_flops]} {
+  fail scan "no scan flops in the design"
+} elseif {!$stitched} {
+  skip scan "[llength $scan_flops] scan flops, chains are stitched after global placement"
+} elseif {![file exists $chain_file]} {
+  fail scan "$stitched scan inputs are connected, but $chain_file does not exist"
 } else {
-  skip scan "chains not stitched yet"
+  set handle [open $chain_file]
+  set chains [dict create]
+  set members [dict create]
+  set bit ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> bit clock length]} {
+      dict set chains $bit [list $clock $length]
+      dict set members $bit {}
+    } elseif {$line ne "" && $bit ne ""} {
+      dict lappend members $bit $line
+    }
+  }
+  close $handle
+
+  # Repair may have buffered the scan wires, so a driver is looked for behind buffers and inverters.
+  proc scan_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver [scan_driver $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      if {[string match *dbBTerm* $driver]} {
+        return [$driver getName]
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        return [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  set expected [dict get $chain_target $level]
+  set chained [dict create]
+  set problems {}
+  foreach bit [lsort -integer [dict keys $expected]] {
+    set clock [dict get $expected $bit]
+    if {![dict exists $chains $bit]} {
+      lappend problems "chain $bit is missing"
+      continue
+    }
+    lassign [dict get $chains $bit] listed_clock listed_length
+    set flops [dict get $members $bit]
+    if {$listed_clock ne $clock} {
+      lappend problems "chain $bit is on $listed_clock, planned $clock"
+    }
+    if {[llength $flops] != $listed_length || ![llength $flops]} {
+      lappend problems "chain $bit lists [llength $flops] flops against $listed_length"
+      continue
+    }
+    set previous "scan_in\[$bit\]"
+    foreach name $flops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend problems "chain $bit: $name is not a scan flop of the design"
+        break
+      }
+      if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} {
+        lappend problems "chain $bit is broken at $name, whose SI does not come from $previous"
+        break
+      }
+      set root [scan_clock_root [$inst findITerm CLK]]
+      if {$root ne $clock} {
+        lappend problems "chain $bit mixes clocks: $name is on '$root'"
+        break
+      }
+      dict incr chained $name
+      set previous $name
+    }
+    set out [$block findBTerm "scan_out\[$bit\]"]
+    if {$out eq "NULL" || [scan_source [$out getNet]] ne [lindex $flops end]} {
+      lappend problems "chain $bit does not end on scan_out\[$bit\]"
+    }
+  }
+  foreach bit [dict keys $chains] {
+    if {![dict exists $expected $bit]} {
+      lappend problems "chain $bit is not planned at this level"
+    }
+  }
+  set outside 0
+  foreach inst $scan_flops {
+    if {![dict exists $chained [$inst getName]]} {
+      incr outside
+    }
+  }
+  if {$outside} {
+    lappend problems "$outside scan flops are in no chain"
+  }
+  dict for {name count} $chained {
+    if {$count > 1} {
+      lappend problems "$name is in $count chains"
+    }
+  }
+
+  set lengths {}
+  foreach bit [lsort -integer [dict keys $chains]] {
+    lappend lengths "$bit [lindex [dict get $chains $bit] 0] [llength [dict get $members $bit]]"
+  }
+  if {[llength $problems]} {
+    fail scan "[llength $problems] problems, first [lindex $problems 0]"
+    foreach problem [lrange $problems 1 end] {
+      puts "  $problem"
+    }
+  } else {
+    pass scan "[llength $scan_flops] scan flops in [dict size $chains] chains ([join $lengths {, }])"
+  }
 }
 
 finish

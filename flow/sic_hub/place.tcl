@@ -11,6 +11,7 @@ global_placement -timing_driven -routability_driven -density 0.60 \
 
 # SCAN CHAINS
 scan_stitch_chains {clk {0 1 2 3}} $build/scan_chains.txt
+global_connect
 
 # REPAIR
 # The resizer leaves a net under case analysis alone, so scan_en is freed
@@ -29,6 +30,10 @@ repair_timing -setup -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement
+
+# SUPPLIES
+# Repair buffers join the supply nets
+global_connect
 
 # REPORT
 write_db $build/4_place.odb

@@ -10,10 +10,13 @@ export SYNTH_BLACKBOXES = sic_cluster sic_hub
 export ADDITIONAL_LEFS += $(CLUSTER_LEF) $(HUB_LEF)
 
 # FLOORPLAN
-export DIE_HEIGHT = 290
+# The die size follows from these and the partitions' abstracts.
 export DIE_ASPECT = 1.4
 export CHANNEL_WIDTH = 12
 export EAST_STRIP_WIDTH = 16
+export KEEPOUT_HALO = 2
+export KEEPOUT_GAP = 12
+export HUB_BAND = 20
 
 # PLACEMENT
 export MIN_ROUTING_LAYER = M2

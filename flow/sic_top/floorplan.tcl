@@ -1,4 +1,5 @@
 source flow/sic_top/setup.tcl
+source flow/lib/scan.tcl
 
 # VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,6 +12,10 @@ read_verilog $build/1_2_yosys.v
 link_design sic_top
 read_sdc constraints/sic_top.sdc
 
+# SCAN FLOPS
+# The chains are stitched after global placement, so only the masters change here.
+scan_swap_flops
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
@@ -20,27 +25,63 @@ proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# OUTLINE
-# The die is 1.4 times as wide as it is high. Rows start one tap-friendly margin inside it.
-set die_height [setting DIE_HEIGHT]
-set die_width [expr {[setting DIE_ASPECT] * $die_height}]
+# PARTITION SIZES
+set cluster_master [[$block findInst u_cluster0] getMaster]
+set hub_master [[$block findInst u_hub] getMaster]
+set cluster_width [expr {[$cluster_master getWidth] / double($dbu)}]
+set cluster_height [expr {[$cluster_master getHeight] / double($dbu)}]
+set hub_width [expr {[$hub_master getWidth] / double($dbu)}]
+set hub_height [expr {[$hub_master getHeight] / double($dbu)}]
+puts [format "partitions: cluster %.3f x %.3f um, hub %.3f x %.3f um" \
+  $cluster_width $cluster_height $hub_width $hub_height]
+
+set aspect [setting DIE_ASPECT]
+set channel [setting CHANNEL_WIDTH]
+set east_strip [setting EAST_STRIP_WIDTH]
+set keepout_halo [setting KEEPOUT_HALO]
+set keepout_gap [setting KEEPOUT_GAP]
+set hub_band [setting HUB_BAND]
 set margin [expr {4 * $row_height}]
+
+# OUTLINE
+# The die width W is the largest of five terms, with H = W / 1.4 and the keep-out a square of
+# W/6 centred at 0.40 W and 0.65 H from the south edge, grown by its halo.
+#   east row:   0.40 W + W/12 + halo + channel + hub + channel + cluster + strip = W
+#   NW cluster: margin + cluster + channel + halo = 0.40 W - W/12
+#   SW cluster: its top at H/2 - channel/2 lies at least the gap below the keep-out,
+#               H/2 - channel/2 + gap = 0.65 H - W/12 - halo
+#   clusters:   two clusters and a channel in H, inside the margins
+#   hub:        the hub in H with a routing band above and below it
+# H is then rounded up to whole groups of four rows.
+set width_terms [dict create \
+  east_row [expr {($keepout_halo + 2 * $channel + $hub_width + $cluster_width + $east_strip) / (1 - 0.40 - 1 / 12.0)}] \
+  northwest_cluster [expr {($margin + $cluster_width + $channel + $keepout_halo) / (0.40 - 1 / 12.0)}] \
+  southwest_gap [expr {($keepout_gap + $keepout_halo - $channel / 2.0) / (0.15 / $aspect - 1 / 12.0)}] \
+  cluster_pair [expr {$aspect * (2 * $cluster_height + $channel + 2 * $margin)}] \
+  hub_bands [expr {$aspect * ($hub_height + 2 * $hub_band)}]]
+set binding [lindex [lsort -real -decreasing -stride 2 -index 1 $width_terms] 0]
+dict for {term value} $width_terms {
+  puts [format "die width term %-18s %7.2f um" $term $value]
+}
+set rows_group [expr {4 * $row_height}]
+set die_height [expr {ceil([dict get $width_terms $binding] / $aspect / $rows_group) * $rows_group}]
+set die_width [expr {$aspect * $die_height}]
+puts [format "die %.3f x %.3f um, set by the %s term" $die_width $die_height $binding]
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # KEEP-OUT
-# A square of W/6 centred 0.40 W from the west edge and 0.35 H from the north edge, grown by a
-# 2 um halo. At 406 x 290 um that blocks x 126.6 to 198.2 and y 152.7 to 224.3.
-set keepout_side [expr {$die_width / 6.0}]
+set reach [expr {$die_width / 12.0 + $keepout_halo}]
 set keepout_x [expr {0.40 * $die_width}]
-set keepout_y [expr {$die_height - 0.35 * $die_height}]
-set keepout_halo 2.0
-set reach [expr {$keepout_side / 2.0 + $keepout_halo}]
+set keepout_y [expr {0.65 * $die_height}]
 set keepout [list [expr {$keepout_x - $reach}] [expr {$keepout_y - $reach}] \
                   [expr {$keepout_x + $reach}] [expr {$keepout_y + $reach}]]
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+puts [format "keep-out with halo x %.2f to %.2f um, y %.2f to %.2f um" \
+  [lindex $keepout 0] [lindex $keepout 2] [lindex $keepout 1] [lindex $keepout 3]]
 
 odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
@@ -48,24 +89,14 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # PARTITIONS
-set cluster_master [[$block findInst u_cluster0] getMaster]
-set hub_master [[$block findInst u_hub] getMaster]
-set cluster_width [expr {[$cluster_master getWidth] / double($dbu)}]
-set cluster_height [expr {[$cluster_master getHeight] / double($dbu)}]
-set hub_width [expr {[$hub_master getWidth] / double($dbu)}]
-set hub_height [expr {[$hub_master getHeight] / double($dbu)}]
-set channel [setting CHANNEL_WIDTH]
-set east_strip [setting EAST_STRIP_WIDTH]
-
-# Columns from the east edge: the egress strip, the east clusters, a channel, the hub, a channel
-# and the SW cluster. At 406 um with 99 and 69 um partitions the hub starts at x 210, which
-# leaves 11.7 um of routing between it and the keep-out halo.
-set east_x [snap [expr {$die_width - $east_strip - $cluster_width}] $site_width]
-set hub_x [snap [expr {$east_x - $channel - $hub_width}] $site_width]
+# Columns from the keep-out eastwards: a channel, the hub, a channel and the east clusters. The
+# rounding of the die goes to the egress strip, so the channel beside the keep-out stays at 12 um.
+set hub_x [expr {floor(([lindex $keepout 2] + $channel) / $site_width + 1e-6) * $site_width}]
+set east_x [snap [expr {$hub_x + $hub_width + $channel}] $site_width]
 set southwest_x [snap [expr {$hub_x - $channel - $cluster_width}] $site_width]
 
 # The cluster pairs straddle mid-height one channel apart, so every pin window faces the middle
-# of the hub. The hub is centred and stops about 20 um short of the north and south edges.
+# of the hub.
 set north_y [snap [expr {($die_height + $channel) / 2.0}] $row_height]
 set south_y [snap [expr {($die_height - $channel) / 2.0 - $cluster_height}] $row_height]
 set hub_y [snap [expr {($die_height - $hub_height) / 2.0}] $row_height]
@@ -73,18 +104,23 @@ set hub_y [snap [expr {($die_height - $hub_height) / 2.0}] $row_height]
 # row below the core edge to stay inside it.
 set northwest_y [snap [expr {$die_height - $margin - $cluster_height - $row_height}] $row_height]
 
-if {$hub_x < [lindex $keepout 2]} {
-  error "the hub at x $hub_x um overlaps the keep-out, which ends at x [lindex $keepout 2] um"
+set strip [expr {$die_width - $east_x - $cluster_width}]
+if {$strip < $east_strip - $site_width} {
+  error [format "the egress strip is %.2f um, under %.0f um" $strip $east_strip]
 }
-if {[lindex $keepout 1] - ($south_y + $cluster_height) < $channel} {
-  error "u_cluster1 ends less than one channel below the keep-out"
+if {[lindex $keepout 1] - ($south_y + $cluster_height) < $keepout_gap} {
+  error "u_cluster1 ends less than $keepout_gap um below the keep-out"
 }
-if {$margin + $cluster_width > [lindex $keepout 0]} {
-  error "u_cluster0 reaches into the keep-out"
+if {$margin + $cluster_width + $channel > [lindex $keepout 0]} {
+  error "u_cluster0 and its channel reach into the keep-out"
 }
-if {$hub_y < 20 - $row_height} {
-  error "the routing bands beside the hub are [format %.1f $hub_y] um, under 20 um"
+if {$margin + $cluster_width > $southwest_x && $northwest_y < $south_y + $cluster_height} {
+  error "u_cluster0 overlaps u_cluster1"
 }
+if {$hub_y < $hub_band - $row_height} {
+  error "the routing bands beside the hub are [format %.1f $hub_y] um, under $hub_band um"
+}
+puts [format "egress strip %.2f um, keep-out to hub %.2f um" $strip [expr {$hub_x - [lindex $keepout 2]}]]
 
 place_macro -macro_name u_cluster0 -location [list $margin $northwest_y] -orientation R0
 place_macro -macro_name u_cluster1 -location [list $southwest_x $south_y] -orientation MX
@@ -129,11 +165,11 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set name [$row getName]
   set west_sites [expr {($kx1 - $row_x) / $pitch}]
-  set east_x [expr {$row_x + (($kx2 - $row_x + $pitch - 1) / $pitch) * $pitch}]
-  set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
+  set row_east_x [expr {$row_x + (($kx2 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {([$box xMax] - $row_east_x) / $pitch}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
-  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+  odb::dbRow_create $block ${name}_east $site $row_east_x $row_y $orient HORIZONTAL $east_sites $pitch
 }
 
 # The partitions get their rows cut with a 2 um halo.

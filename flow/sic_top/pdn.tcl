@@ -24,8 +24,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # CLUSTERS
 # A cluster brings its supply on M5, so M6 straps over it join those pins to the M7 mesh.
-define_pdn_grid -macro -name cluster -instances [lmap inst [get_cells u_cluster*] {get_full_name $inst}] \
-  -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -macro -name cluster -cells sic_cluster -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid cluster -layer M6 -width 0.544 -spacing 0.864 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid cluster -layers {M5 M6}
 # pdngen places V6 cuts 34 nm apart where the deck asks for 45 nm.
@@ -33,7 +32,7 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 
 # HUB
 # The hub brings its supply on M6, which the M7 straps of the mesh meet directly.
-define_pdn_grid -macro -name hub -instances u_hub -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -macro -name hub -cells sic_hub -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid hub -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

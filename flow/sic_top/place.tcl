@@ -1,15 +1,20 @@
 source flow/sic_top/setup.tcl
+source flow/lib/scan.tcl
 
 read_db $build/3_pdn.odb
 read_sdc constraints/sic_top.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *SL}
 
 # GLOBAL PLACEMENT
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 set_placement_padding -global -left 1 -right 1
 global_placement -density [setting PLACE_DENSITY] -routability_driven -timing_driven
+
+# SCAN CHAINS
+# Three chains on clk and one on pclk, so no chain mixes clocks.
+scan_stitch_chains {clk {0 1 2} pclk {3}} $build/scan_chains.txt
 
 # REPAIR
 estimate_parasitics -placement
@@ -20,6 +25,10 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLIES
+# Placement and repair add buffers without supply connections, so the grid rules are applied again.
+global_connect
 
 # REPORTS
 set timed [expr {[llength $::env(CLUSTER_LIB)] && [llength $::env(HUB_LIB)]}]
