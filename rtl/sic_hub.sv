@@ -75,6 +75,7 @@ module sic_hub (
   slot_t        command;
   logic [3:0]   up_valid;
   logic [143:0] up_word [4];
+  logic [143:0] up_next [4];    // up_word after this edge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,12 +87,16 @@ module sic_hub (
     end
   end
 
+  assign up_next[0] = up0_valid ? up0_data : up_word[0];
+  assign up_next[1] = up1_valid ? up1_data : up_word[1];
+  assign up_next[2] = up2_valid ? up2_data : up_word[2];
+  assign up_next[3] = up3_valid ? up3_data : up_word[3];
+
   always_ff @(posedge clk) begin
     command <= {cmd_run, cmd_pos, cmd_sc, cmd_bank, cmd_last, cmd_next_first, cmd_next_sc};
-    if (up0_valid) up_word[0] <= up0_data;
-    if (up1_valid) up_word[1] <= up1_data;
-    if (up2_valid) up_word[2] <= up2_data;
-    if (up3_valid) up_word[3] <= up3_data;
+    for (int i = 0; i < 4; i++) begin
+      up_word[i] <= up_next[i];
+    end
   end
 
   // CONFIGURATION BANKS
@@ -342,6 +347,9 @@ module sic_hub (
   // Unit u maps layer u in the first cycle of an item and layer u + 8 in the
   // second. Stage 3 loads the output register directly, layers 0 to 7 one
   // cycle ahead of layers 8 to 15, so both halves are in place at edge 7.
+  logic        operand_exchange;
+  logic        operand_second;
+  logic        operand_bank;
   logic        entry_exchange;
   logic        entry_second;
   logic        entry_bank;
@@ -372,6 +380,16 @@ module sic_hub (
   assign damp_stage = (step[9] | step[10]) & exchange;
   assign keep_stage = (step[9] | step[10]) & send_warm;
 
+  // Operands and the modulation flag are selected a cycle early into
+  // registers in each unit, so that stage 0 starts from a flop and not from
+  // the step decode and its fanout. LLR words are taken as they enter the
+  // input registers. Priors, records and modulations are sampled a cycle
+  // early. This is safe because slots start 16 cycles apart, a record holds
+  // until map_go and a configuration bank is written only while drained.
+  assign operand_exchange = step[5] | step[6];
+  assign operand_second   = step[6] | (~operand_exchange & map_go);
+  assign operand_bank     = operand_exchange ? head.bank : record_bank;
+
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     localparam int LOW  = u;
     localparam int HIGH = u + UNITS;
@@ -381,20 +399,20 @@ module sic_hub (
     logic        qam64;
     logic [27:0] x_old;
 
-    always_comb begin
-      if (!entry_exchange) begin
-        extrinsic = 36'd0;
-        prior     = entry_second ? record[36*HIGH +: 36] : record[36*LOW +: 36];
-      end else if (entry_second) begin
-        extrinsic = up_word[HIGH/4][36*(HIGH%4) +: 36];
-        prior     = prior_word[36*HIGH +: 36];
+    always_ff @(posedge clk) begin
+      qam64 <= operand_second ? bank_mod[operand_bank][HIGH] : bank_mod[operand_bank][LOW];
+      if (!operand_exchange) begin
+        extrinsic <= 36'd0;
+        prior     <= operand_second ? record[36*HIGH +: 36] : record[36*LOW +: 36];
+      end else if (operand_second) begin
+        extrinsic <= up_next[HIGH/4][36*(HIGH%4) +: 36];
+        prior     <= prior_word[36*HIGH +: 36];
       end else begin
-        extrinsic = up_word[LOW/4][36*(LOW%4) +: 36];
-        prior     = prior_word[36*LOW +: 36];
+        extrinsic <= up_next[LOW/4][36*(LOW%4) +: 36];
+        prior     <= prior_word[36*LOW +: 36];
       end
     end
 
-    assign qam64 = entry_second ? bank_mod[entry_bank][HIGH] : bank_mod[entry_bank][LOW];
     assign x_old = stage_second[2] ? old_word[28*HIGH +: 28] : old_word[28*LOW +: 28];
 
     sic_soft_map u_soft_map (

@@ -3,7 +3,7 @@ module sic_soft_map (
   input  logic        clk,
   input  logic [35:0] extrinsic,       // LLR set, zero for a warm start
   input  logic [35:0] prior,           // LLR set
-  input  logic        qam64,
+  input  logic        qam64,           // registered by the caller
   input  logic [4:0]  beta,            // stage 3
   input  logic        damp,            // stage 3
   input  logic        keep_old,        // stage 3
@@ -58,22 +58,42 @@ module sic_soft_map (
     return digits;
   endfunction
 
+  // Tables indexed by the LLR in two's complement
+  // The radix-4 recoding gets its own table so that it adds no logic after the
+  // lookup on the stage-0 path.
+  function automatic logic [895:0] level_table();
+    logic [895:0] table_value;
+    for (int i = 0; i < 128; i++) begin
+      table_value[7*i +: 7] = tanh_level(i < 64 ? 7'(i) : 7'(128 - i));
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [1535:0] digit_table();
+    logic [1535:0] table_value;
+    for (int i = 0; i < 128; i++) begin
+      table_value[12*i +: 12] = booth_digits(tanh_level(i < 64 ? 7'(i) : 7'(128 - i)));
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [895:0]  LEVEL_TABLE = level_table();
+  localparam logic [1535:0] DIGIT_TABLE = digit_table();
+
   // PRIOR ADD AND TANH TABLE
   // Each bit is kept as sign and magnitude (t = -T[a] for a negative LLR),
-  // so the products below are unsigned. A negative LLR indexes the table with
-  // its one's complement plus one, a constant that folds into the table, so
-  // no negation sits between the adder and the lookup.
-  logic [5:0] negative;
-  logic [6:0] level [6];
+  // so the products below are unsigned.
+  logic [5:0]  negative;
+  logic [6:0]  level  [6];
+  logic [11:0] digits [6];
 
   for (genvar m = 0; m < 6; m++) begin : g_bit
     logic signed [6:0] llr;
-    logic        [5:0] complement;
 
     assign llr         = 7'(signed'(extrinsic[6*m +: 6])) + 7'(signed'(prior[6*m +: 6]));
     assign negative[m] = llr[6];
-    assign complement  = ~llr[5:0];
-    assign level[m]    = llr[6] ? tanh_level({1'b0, complement} + 7'd1) : tanh_level({1'b0, llr[5:0]});
+    assign level[m]    = LEVEL_TABLE[7*unsigned'(llr) +: 7];
+    assign digits[m]   = DIGIT_TABLE[12*unsigned'(llr) +: 12];
   end
 
   logic modulation_64;
@@ -91,70 +111,96 @@ module sic_soft_map (
     logic        s0;
     logic        s1;
     logic        s2;
-    logic [6:0]  l0;
     logic [6:0]  l1;
     logic [6:0]  l2;
     logic        pair_sign;
-    logic [13:0] pair_rounded_next;
+    logic [16:0] pair_sum_next;
+    logic [16:0] pair_carry_next;
     logic [9:0]  base_next;
 
     assign s0 = negative[3*part];
     assign s1 = negative[3*part+1];
     assign s2 = negative[3*part+2];
-    assign l0 = level[3*part];
     assign l1 = level[3*part+1];
     assign l2 = level[3*part+2];
 
-    // P = |t1 * t2| from the radix-4 digits of T1. The 127 turns the later
-    // >> 7 into a ceiling when t1 * t2 is positive, which is what
-    // (t1 * (256 - t2)) >>> 7 needs.
+    // Q = t1 * t2 + 127 in carry-save form, so that the carry propagation
+    // happens in stage 1. The product sign flips every radix-4 digit of T1,
+    // and each row's +1 goes in a zero bit of the next row. A zero digit
+    // made negative gives all ones plus one, which vanishes modulo 2^17.
+    // Both words are 17 bits wide so that stage 1 gets Q >>> 7 exact to 10
+    // bits from their sum.
     logic [11:0] pair_digits;
+    logic [3:0]  row_negative;
+    logic [16:0] rows [4];
+    logic [16:0] rounding;
+    logic [16:0] first_sum;
+    logic [16:0] first_carry;
+    logic [16:0] second_sum;
+    logic [16:0] second_carry;
 
+    // T2 is forced to zero for 16-QAM, which leaves Q = 127 and no T2 term in
+    // the energy, so that stage 1 needs no modulation select on its adders.
+    logic [6:0] pair_level;
+
+    assign pair_level  = qam64 ? l2 : 7'd0;
     assign pair_sign   = s1 ^ s2;
-    assign pair_digits = booth_digits(l1);
+    assign pair_digits = digits[3*part+1];
 
-    always_comb begin
-      pair_rounded_next = pair_sign ? 14'd0 : 14'd127;
-      for (int k = 0; k < 4; k++) begin
-        logic [13:0] row;
-        row = pair_digits[3*k+1] ? 14'(l2) : pair_digits[3*k] ? 14'({l2, 1'b0}) : 14'd0;
-        pair_rounded_next = pair_rounded_next + (((row ^ {14{pair_digits[3*k+2]}}) + 14'(pair_digits[3*k+2])) << (2*k));
+    for (genvar k = 0; k < 4; k++) begin : g_row
+      logic [16:0] multiple;
+
+      assign row_negative[k] = pair_digits[3*k+2] ^ pair_sign;
+      assign multiple        = pair_digits[3*k+1] ? 17'(pair_level) : pair_digits[3*k] ? 17'({pair_level, 1'b0}) : 17'd0;
+      if (k == 0) begin : g_first
+        assign rows[k] = multiple ^ {17{row_negative[k]}};
+      end else begin : g_next
+        assign rows[k] = ((multiple ^ {17{row_negative[k]}}) << (2*k)) | (17'(row_negative[k-1]) << (2*k-2));
       end
     end
+
+    // 127 plus the last row's +1 at bit 6
+    assign rounding = {9'd0, row_negative[3], ~row_negative[3], 6'h3f};
+
+    assign first_sum    = rows[0] ^ rows[1] ^ rounding;
+    assign first_carry  = ((rows[0] & rows[1]) | (rows[0] & rounding) | (rows[1] & rounding)) << 1;
+    assign second_sum   = first_sum ^ first_carry ^ rows[2];
+    assign second_carry = ((first_sum & first_carry) | (first_sum & rows[2]) | (first_carry & rows[2])) << 1;
+
+    assign pair_sum_next   = second_sum ^ second_carry ^ rows[3];
+    assign pair_carry_next = ((second_sum & second_carry) | (second_sum & rows[3]) | (second_carry & rows[3])) << 1;
 
     // 512 - 2 * t1, which is also m1 (doubled) for 16-QAM
     assign base_next = s1 ? 10'd512 + {2'b00, l1, 1'b0} : 10'd512 - {2'b00, l1, 1'b0};
 
     logic        mean_sign;
     logic [11:0] mean_digits;
-    logic        pair_negative;
-    logic [13:0] pair_rounded;
+    logic [16:0] pair_sum;
+    logic [16:0] pair_carry;
     logic [9:0]  base;
     logic        t2_negative;
     logic [6:0]  t2_level;
 
     always_ff @(posedge clk) begin
-      mean_sign     <= s0;
-      mean_digits   <= booth_digits(l0);
-      pair_negative <= pair_sign;
-      pair_rounded  <= pair_rounded_next;
-      base          <= base_next;
-      t2_negative   <= s2;
-      t2_level      <= l2;
+      mean_sign    <= s0;
+      mean_digits  <= digits[3*part];
+      pair_sum     <= pair_sum_next;
+      pair_carry   <= pair_carry_next;
+      base         <= base_next;
+      t2_negative  <= s2;
+      t2_level     <= pair_level;
     end
 
     // STAGE 1: MEAN MAGNITUDE AND SYMBOL ENERGY
-    // m1 = 512 - ((t1 * (256 - t2)) >>> 7) = base + ceil(t1 * t2 / 128) for
-    // 64-QAM. The mean magnitude takes 255 before the shift when t0 is
-    // negative, so that M = -((t0 * m1) >>> 8) rounds the same way.
-    logic [6:0]  pair_ceiling;
+    // m1 = 512 - ((t1 * (256 - t2)) >>> 7) = base + ceil(t1 * t2 / 128) =
+    // base + (Q >>> 7) for 64-QAM. The mean magnitude takes 255 before the
+    // shift when t0 is negative, so that M = -((t0 * m1) >>> 8) rounds the
+    // same way.
     logic [9:0]  outer;
     logic [16:0] mean_product;
-    logic [17:0] pair_term;
     logic [17:0] t2_term;
 
-    assign pair_ceiling = pair_rounded[13:7];
-    assign outer        = base + (modulation_64 ? (pair_negative ? 10'd0 - 10'(pair_ceiling) : 10'(pair_ceiling)) : 10'd0);
+    assign outer = 10'(({base, 7'd0} + pair_sum + pair_carry) >> 7);
 
     always_comb begin
       mean_product = mean_sign ? 17'd255 : 17'd0;
@@ -166,11 +212,12 @@ module sic_soft_map (
     end
 
     // e2 = 256 * base - 45056 + 2 * t1 * t2 - 128 * t2 for 64-QAM and
-    // 256 * base - 49152 for 16-QAM, from 4,990 to 199,554
-    assign pair_term = pair_negative ? 18'd0 - 18'({pair_rounded, 1'b0}) : 18'({pair_rounded, 1'b0}) - 18'd254;
-    assign t2_term   = t2_negative ? 18'({t2_level, 7'd0}) : 18'd0 - 18'({t2_level, 7'd0});
+    // 256 * base - 49152 for 16-QAM, from 4,990 to 199,554. Here
+    // 2 * t1 * t2 = 2 * Q - 254, and Q is 127 for 16-QAM.
+    assign t2_term = t2_negative ? 18'({t2_level, 7'd0}) : 18'd0 - 18'({t2_level, 7'd0});
 
-    assign energy_next[part] = {base, 8'd0} + (modulation_64 ? pair_term + t2_term - 18'd45056 : 18'd0 - 18'd49152);
+    assign energy_next[part] = {base, 8'd0} + {pair_sum, 1'b0} + {pair_carry, 1'b0} + t2_term
+                             - (modulation_64 ? 18'd45310 : 18'd49406);
     assign magnitude[part]      = mean_product[16:8];
     assign magnitude_sign[part] = mean_sign;
   end
