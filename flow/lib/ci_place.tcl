@@ -47,17 +47,20 @@ foreach inst [$block getInsts] {
 if {$open_supplies} {
   lappend problems "$open_supplies supply pins unconnected"
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} result]} {
-    lappend problems "grid $net: $result"
-  }
-}
 
 # MACROS AND LEGALITY
 # Legalization is the quickest way to have every macro and row judged by check_placement.
 detailed_placement
 if {[catch {check_placement -verbose} result]} {
   lappend problems "placement: $result"
+}
+
+# GRID
+# Judged after legalization, because a cell off its row leaves its supply pins apart from the rails.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} result]} {
+    lappend problems "grid $net: $result"
+  }
 }
 
 write_db $build/4_global.odb
