@@ -675,8 +675,8 @@ at the top. M8 and M9 carry power only.
 First-cut sizes
 ~~~~~~~~~~~~~~~
 
-These are the planned figures at 0.12 um2 a cell. They are replaced by the
-figures of the first synthesis in the sizes table below.
+These are the planned figures at 0.12 um2 a cell. The sizes from
+synthesis follow in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -695,6 +695,40 @@ figures of the first synthesis in the sizes table below.
    * - Pins
      - cluster about 670 on a 130 um edge (M4); hub about 2,630 on two
        245 um edges (M4, M6)
+
+Sizes from synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+The trial synthesis came out well above the planned cell counts. The
+cluster's four complex lanes take about 6,800 cells each and its estimate
+register file about 7,000. The hub's eight soft-map units take about 6,000
+each. The outlines follow from the synthesized cell area and the SRAMs at
+the utilization targets (run place2), and the die from the binding row
+east of the keep-out::
+
+   W = (2 + 2 x 12 + hub width + cluster width + 16) / (1 - 0.40 - 1/12)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Synthesized cells
+     - Outline (um)
+   * - Cluster
+     - 41,497 (plan 23,000)
+     - 113.9 x 164.2 at 54%
+   * - Hub
+     - 72,229 (plan 18,000, size limit 54,000)
+     - 126.6 x 244.1 at 46% (51% after repair)
+   * - Top logic
+     - 21,887 (plan 12,000)
+     - 
+   * - Die
+     - 
+     - 553.4 x 395.3
+
+The hub now stops about 75 um short of the north and south edges. The
+outline is fixed at RTL freeze, which has not been declared.
 
 Clock and power
 ---------------

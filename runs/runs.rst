@@ -40,3 +40,33 @@ with taps and repair buffers, macros excluded.
      - not run
      - see record
      - ``place1.rst``
+   * - place2
+     - ``sic_cluster``
+     - placed, scan stitched
+     - +10.6
+     - 0.0
+     - -2.3
+     - 300 markers
+     - not run
+     - 5,514
+     - ``place2.rst``
+   * - place2
+     - ``sic_hub``
+     - placed, scan stitched
+     - -477.0
+     - -304,505
+     - -7.0
+     - not run
+     - not run
+     - 9,562
+     - ``place2.rst``
+   * - place2
+     - ``sic_top``
+     - placed on interim abstracts
+     - -134.5
+     - -1,840
+     - +35.0
+     - 53,370
+     - not run
+     - see record
+     - ``place2.rst``

@@ -7,29 +7,36 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_cluster placed](runs/place1_sic_cluster.png)
+![sic_top placed](runs/place2_sic_top.png)
 
-*`sic_cluster` after placement (run place1, three SRAMs on the north edge,
-pins in one window on the east edge).*
+*`sic_top` after placement on interim abstracts (run place2): the four
+clusters, the hub right of centre, and the keep-out square left of it.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-bench are complete, and both partitions have been placed once. Clock tree,
-routing, GDS and the hand-off views are not built yet.
+The design is **not signed off**, and RTL freeze has not been declared.
+The specification, the reference model, the RTL and the bench are
+complete, and every level has been placed on its designed floorplan. Clock
+trees, routing, GDS and the hand-off views are not built yet, and no whole
+`signoff run` has been made at any level. What is open is listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | bench `workload` (signoff `bench`, commit b7529f1) |
-| Exchange round trip | at most 9 cycles | 8 (RTL before the hub re-pipelining) | bench `workload`, commit b7529f1 |
-| Core clock | 1,017 ps at SS | cluster WNS -73 ps, hub -1,177 ps, placed, no clock tree | place1 |
-| Cell counts | cluster 23,000, hub 18,000, top 12,000 (estimates) | 49,117, 65,589, 21,887 synthesized | place1, top synthesis |
-| Utilization | cluster 54%, hub 46% | 56%, 51% (macros included) | place1 |
+| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | bench `workload`, signoff `bench`, commit 53ee6ce |
+| Exchange round trip | at most 9 cycles | 9 | bench `workload`, commit 53ee6ce |
+| Core clock, placed, SS, 5% OCV, no clock tree | 1,017 ps | cluster +10.6 ps slack; hub -477 ps; top -134.5 ps (estimate) | place2 |
+| Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,497, 72,229, 21,887 synthesized | place2 |
+| Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | hub over | place2 |
+| Utilization | cluster 54%, hub 46% | 54%, 51% (macros included) | place2 |
+| SLVT share | at most 32% at every level | 0% (SLVT not yet used) | place2 |
+| Die | 1.4:1 | 553.4 x 395.3 um | place2 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.3% branches | signoff `coverage`, commit b7529f1 |
-| Mutants | 26 of 30, 14 of 20 in control | passed with 2 survivors | signoff `mutants`, commit 95ed3ad |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors | signoff `mutants`, commit bdaf6c2 |
 | Setup and hold with parasitics, IR drop, DRC, LVS | see the specification | not run | |
 
-The figures name the run that made them. Run records are in `runs/`.
+The figures name the run that made them. Run records are in `runs/`
+(`runs/runs.rst` is the table).
 
 ## Layout of the repository
 
@@ -59,11 +66,18 @@ Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with numpy.
 bash .ci/run
 ```
 
-This runs `make ci`: the sign-off command on the top with the checks lock,
-design, bench, coverage and mutants, the cluster flow through placement
-with its early sign-off run and the floorplan check, and early runs on the
-hub and top netlists.
+This runs `make ci`: the model's self-checks, the four-state Icarus run,
+the sign-off command on the top with the checks lock, design, bench,
+coverage and mutants, the cluster flow through global placement with its
+early sign-off run and the floorplan and scan check, and early runs and
+floorplan checks on the hub and the top. It takes about 30 minutes on 15
+cores.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
-bench through the sign-off command, `make place-cluster`, `make place-hub`
-and `make place-top` build each level up to placement.
+bench through the sign-off command, `make xcheck` the four-state run
+(`make xcheck-fault` shows it failing on a broken copy), `make
+place-cluster`, `make place-hub` and `make place-top` build each level up
+to placement, `make scan-sim-cluster` and `make scan-sim-hub` simulate
+shift through every chain, and `make abstract-cluster` and `make
+abstract-hub` write the partitions' LEF and Liberty views. Every build goes
+to `build/`.
