@@ -16,9 +16,12 @@ clusters, the hub right of centre, and the keep-out square left of it.*
 
 The design is **not signed off**, and RTL freeze has not been declared.
 The specification, the reference model, the RTL and the bench are
-complete, and every level has been placed on its designed floorplan. Clock
-trees, routing, GDS and the hand-off views are not built yet, and no whole
-`signoff run` has been made at any level. What is open is listed in
+complete. Both partitions have been placed on their designed floorplans.
+The top has been placed only by a scratch copy of its placement stage on
+interim abstracts without scan, because the stage itself stops on 20
+unconstrained `scan_out` endpoints until the partitions' views carry their
+scan chains. Clock trees, routing, GDS and the hand-off views are not built
+yet, and no whole `signoff run` has been made at any level. What is open is listed in
 `signoff/pending`.
 
 | Target | Specification | Measured | Run |
