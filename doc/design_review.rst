@@ -162,9 +162,9 @@ Architecture changes
 --------------------
 
 Two changes came from trial synthesis and the first placement. They were
-read against the requirements and the specification by a reviewer who had
-no part in them, working cycle by cycle through the loop, the hub's SRAM
-and unit usage, the drain and release points and the resets.
+read against the requirements and the specification alone, apart from the
+work that made them, cycle by cycle through the loop, the hub's SRAM and
+unit usage, the drain and release points and the resets.
 
 .. list-table::
    :header-rows: 1
