@@ -703,8 +703,8 @@ The trial synthesis came out well above the planned cell counts. The
 cluster's four complex lanes take about 6,800 cells each and its estimate
 register file about 7,000. The hub's eight soft-map units take about 6,000
 each. The outlines follow from the synthesized cell area and the SRAMs at
-the utilization targets (run place2), and the die from the binding row
-east of the keep-out::
+the utilization targets (runs place2 and place3), and the die from the
+binding row east of the keep-out::
 
    W = (2 + 2 x 12 + hub width + cluster width + 16) / (1 - 0.40 - 1/12)
 
@@ -718,14 +718,15 @@ east of the keep-out::
      - 41,497 (plan 23,000)
      - 113.9 x 164.2 at 54%
    * - Hub
-     - 72,229 (plan 18,000, size limit 54,000)
-     - 126.6 x 244.1 at 46% (51% after repair)
+     - 67,703 (plan 18,000, size limit 54,000)
+     - 124.6 x 244.1 at 46%
    * - Top logic
      - 21,887 (plan 12,000)
      - 
    * - Die
      - 
-     - 553.4 x 395.3
+     - 553.4 x 395.3 from the place1 outlines (the last top floorplan);
+       about 543 x 388 from the cluster and hub outlines above
 
 The hub now stops about 75 um short of the north and south edges. The
 outline is fixed at RTL freeze, which has not been declared.

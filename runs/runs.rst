@@ -70,3 +70,13 @@ with taps and repair buffers, macros excluded.
      - not run
      - see record
      - ``place2.rst``
+   * - place3
+     - ``sic_hub``
+     - in ``repair_timing`` at the stop
+     - -179.7
+     - -24,963
+     - not run
+     - not run
+     - not run
+     - see record
+     - ``place3.rst``
