@@ -21,21 +21,29 @@ stage leaves its product in carry-save form.
    * - WNS / TNS after ``repair_design`` (ps)
      - -741.1 / -435,824
      - -357.7 / -204,011
-   * - WNS / TNS during ``repair_timing`` (ps)
-     - 
-     - -179.7 / -24,963 (iteration 5,600)
+   * - WNS / TNS placed (ps)
+     - -477.0 / -304,505
+     - -145.3 / -24,112
+   * - Hold, ideal clock (ps)
+     - -7.0
+     - -0.1
+   * - Utilization, macros included
+     - 51%
+     - 49%
 
-The step-decode fanout is gone from the worst paths. The worst endpoints
-are now the output register's damped estimates (``estimate_out[380]`` and
-``estimate_out[387]``), that is the third soft-map stage with damping,
-which also drives the output register on both pin edges. The next change
-is to move the damping of the means into the second stage, so that only
-the damping of the variance is left after the square of the mean.
+The step-decode fanout is gone from the worst paths. The worst path now
+runs from the second soft-map stage to the output register, that is the
+third stage with damping, which also drives the output register on both
+pin edges::
 
-The run was still in ``repair_timing`` at the end of the session, so it
-has no final placed figure and no layout picture, and detailed placement
-did not run. The figures above are the tool's own progress lines from
-``build/hubrun3/make.log``::
+   Startpoint: stage_second[2]$_DFF_P_
+   Endpoint: estimate_out[230]$_DFFE_PP_
+                               -145.3   slack (VIOLATED)
 
-   0* | ... | -357.695 | -54342.8 | -204010.7 | 1733 | estimate_out\[387\]$_DFFE_PP_/D
-   5600* | ... | -179.730 | -7208.5 | -24962.9 | 1733 | estimate_out\[380\]$_DFFE_PP_/D
+The next change is to move the damping of the means into the second
+stage, so that only the damping of the variance follows the square of the
+mean.
+
+.. image:: place3_sic_hub.png
+
+Not checked: global routing, clock tree and everything after placement.

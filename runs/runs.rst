@@ -72,11 +72,11 @@ with taps and repair buffers, macros excluded.
      - ``place2.rst``
    * - place3
      - ``sic_hub``
-     - in ``repair_timing`` at the stop
-     - -179.7
-     - -24,963
+     - placed, scan stitched
+     - -145.3
+     - -24,112
+     - -0.1
      - not run
      - not run
-     - not run
-     - see record
+     - 8,751
      - ``place3.rst``

@@ -28,7 +28,7 @@ yet, and no whole `signoff run` has been made at any level. What is open is list
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | bench `workload`, signoff `bench`, commit 53ee6ce |
 | Exchange round trip | at most 9 cycles | 9 | bench `workload`, commit 53ee6ce |
-| Core clock, placed, SS, 5% OCV, no clock tree | 1,017 ps | cluster +10.6 ps slack (place2); hub -179.7 ps during repair (place3); top -134.5 ps (estimate, place2) | place2, place3 |
+| Core clock, placed, SS, 5% OCV, no clock tree | 1,017 ps | cluster +10.6 ps slack (place2); hub -145.3 ps (place3); top -134.5 ps (estimate, place2) | place2, place3 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,497, 67,703, 21,887 synthesized | place2, place3 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | hub over (67,703) | place3 |
 | Utilization | cluster 54%, hub 46% | 54%, 51% (macros included) | place2 |
