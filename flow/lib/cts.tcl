@@ -112,10 +112,43 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# net that feeds the leaf of the nearest register, so that it stands at the
+# register leaves' level. Joined straight to that leaf (run route2), two SRAMs
+# and 80 um of wire on one hub leaf gave 87.9 ps of clock slew at TT.
+set sram_buffer_index 0
 foreach {pin root_net} $sram_clock_pins {
   set leaf [nearest_clock_leaf $pin $root_net]
-  $pin connect $leaf
-  puts "SRAM clock [[$pin getInst] getName] on [$leaf getName]"
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "clock net [$leaf getName] has no driver"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set sram [$pin getInst]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$sram_buffer_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffer_index]
+  $net setSigType CLOCK
+  incr sram_buffer_index
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Just outside the halo on the pin's side; detailed placement legalizes it.
+  lassign [$pin getAvgXY] found x y
+  set box [$sram getBBox]
+  set gap [expr {round(($sram_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock [$sram getName]: [$buffer getName] fed from [$parent getName], beside leaf [$leaf getName]"
 }
 if {[llength $partition_clock_pins]} {
   set ::clock_tree_built 1
