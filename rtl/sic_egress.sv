@@ -22,20 +22,21 @@ module sic_egress (
   logic         record_done;
 
   // RECORD STORE
-  // The record being sent shifts down one beat at a time, so the output needs only a 4:1 select
+  // A record is written whole and stays in place while its beats are read.
+  // Shifting the record down a beat at a time needed the beat handshake at
+  // all 2,304 record flops, which missed the period by 279 ps at the top
+  // (run route2); the beat select now reads from registered pointers only.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (eg_valid && write_pointer == 2'(i)) begin
         records[i] <= eg_data;
-      end else if (beat_taken && read_pointer == 2'(i)) begin
-        records[i] <= {64'd0, records[i][575:64]};
       end
     end
   end
 
   // BEAT SELECT
   assign out_valid   = (occupancy != 3'd0);
-  assign out_data    = records[read_pointer][63:0];
+  assign out_data    = records[read_pointer][64 * beat +: 64];
   assign out_last    = (beat == 4'd8);
   assign beat_taken  = out_valid && out_ready;
   assign record_done = beat_taken && out_last;

@@ -333,6 +333,7 @@ module sic_top (
   logic         egress_last;
   logic         llr_slice_valid;
   logic         llr_last;
+  logic         record_taken;
   logic         record_sent;
 
   sic_egress u_egress (
@@ -361,7 +362,18 @@ module sic_top (
   );
 
   assign llr_valid   = llr_slice_valid && ports_open;
-  assign record_sent = llr_valid && llr_ready && llr_last;
+  assign record_taken = llr_valid && llr_ready && llr_last;
+
+  // The record count takes the last-beat handshake a cycle late, so that
+  // llr_ready reaches only the slice beside the LLR port. Straight into the
+  // counter it missed the period by 283 ps at the top (run route2).
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      record_sent <= 1'b0;
+    end else begin
+      record_sent <= record_taken;
+    end
+  end
 
   // PARTITION COMMAND AND CONFIGURATION STATIONS
   logic [3:0]   cluster_cmd_valid;
