@@ -47,15 +47,16 @@ module sic_top (
     .rst_out_n (apb_rst_n)
   );
 
-  // The pipe asserts together with the synchronizer. With plain flops it
-  // powered up released, and the partitions ran two cycles on garbage
-  // commands before the asserted reset reached them.
-  always_ff @(posedge clk or negedge core_sync_rst_n) begin
-    if (!core_sync_rst_n) begin
+  // The pipe asserts from the reset pin together with the synchronizer and
+  // releases two cycles after it. Cleared from the synchronizer's output, it
+  // kept a released state from a random start in simulation whenever that
+  // output already started low, and the partitions ran a cycle on garbage.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reset_pipe <= 1'b0;
       core_rst_n <= 1'b0;
     end else begin
-      reset_pipe <= 1'b1;
+      reset_pipe <= core_sync_rst_n;
       core_rst_n <= reset_pipe;
     end
   end

@@ -22,6 +22,7 @@ module sic_tb;
 
   // TIMING
   localparam real PCLK_PERIOD        = 10.0;
+  localparam real POWER_UP_NS        = 0.1;     // ahead of the first clk rise
   localparam real CONFIG_SETTLE_NS   = 250.0;   // several configuration transfers
   localparam int  CORE_RESET_CYCLES  = 4;
   localparam int  APB_RESET_CYCLES   = 2;
@@ -38,8 +39,8 @@ module sic_tb;
   real  clk_low    = 0.509;
   logic clk        = 1'b0;
   logic pclk       = 1'b0;
-  logic rst_n      = 1'b0;
-  logic presetn    = 1'b0;
+  logic rst_n      = 1'b1;
+  logic presetn    = 1'b1;
   int   cycle      = 0;
 
   // DUT PORTS
@@ -98,11 +99,20 @@ module sic_tb;
     clk_high = $floor(clk_period * 500.0) / 1000.0;
     clk_low  = clk_period - clk_high;
     forever begin
+      #(clk_low);
       clk = 1'b1;
       #(clk_high);
       clk = 1'b0;
-      #(clk_low);
     end
+  end
+
+  // Both resets start high and fall before the first edge of either clock,
+  // because a level that is already low at time 0 gives the asynchronous
+  // resets no event.
+  initial begin
+    #(POWER_UP_NS);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
   end
 
   // Start pclk off the clk grid so that the edges of the two clocks drift
