@@ -565,9 +565,10 @@ source and the decoder share. After it every stream restarts at the start
 of a batch: the Gram set of cluster 0 on ``in_``, subcarrier 0, beat 0 on
 ``prior_`` and ``llr_``. A partial burst or record in flight is dropped, and
 so are all earlier batches. The synchronized core reset is piped to the
-partitions through two stages, which assert together with the synchronizer
-(they too have an asynchronous reset), so that the partitions are in reset
-from the edge on which ``rst_n`` asserts. The stream ports stay closed until the
+partitions through two stages. Like the synchronizer, they are cleared
+asynchronously from ``rst_n`` itself, so that the partitions are in reset
+from the edge on which ``rst_n`` asserts, and they release two cycles after
+the synchronizer. The stream ports stay closed until the
 last stage has released and the first configuration transfer after the
 reset has arrived. The configuration transfer runs continuously, so the
 core always gets the APB registers' configuration again after ``rst_n``
