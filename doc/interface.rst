@@ -359,4 +359,9 @@ Where requests meet
      - the new error sets the bit
    * - Reset of one domain during a transfer
      - the handshake recovers, and the core is configured again within two
-       transfers
+       transfers; a transfer in flight when ``rst_n`` releases is lost, and
+       the core takes the next one
+   * - APB access in the first ``pclk`` cycle after ``presetn`` releases
+     - ``STATUS``, ``ERR`` and ``RT`` read 0, because the core's status
+       returns only with the first acknowledge after the release, at least
+       two ``pclk`` edges later

@@ -19,6 +19,7 @@ module sic_tb;
   localparam logic [11:0] ADDR_ERR    = 12'h014;
   localparam logic [11:0] ADDR_RT     = 12'h018;
   localparam logic [31:0] ID_VALUE    = 32'h5349_4301;
+  localparam logic [31:0] DEFAULTS    = 32'h0000_0803;   // ITER, DAMP and MOD in config.hex form
 
   // TIMING
   localparam real PCLK_PERIOD        = 10.0;
@@ -315,12 +316,16 @@ module sic_tb;
   int prior_gap_percent = 0;
   bit config_ready [MAX_BATCHES];     // priors of a batch wait for its configuration
   int prior_start_cycle [MAX_BATCHES];
+  int prior_record_cycle [MAX_BATCHES * RECORDS];   // last beat of each priors record taken
 
-  initial
+  initial begin
     foreach (config_ready[b]) begin
       config_ready[b]      = 1'b0;
       prior_start_cycle[b] = 0;
     end
+    foreach (prior_record_cycle[r])
+      prior_record_cycle[r] = 0;
+  end
 
   always @(posedge clk) begin
     int next_index;
@@ -333,6 +338,8 @@ module sic_tb;
       if (prior_valid && prior_ready) begin
         if (prior_index % PRIOR_BEATS == 0)
           prior_start_cycle[prior_index / PRIOR_BEATS] <= cycle;
+        if (prior_index % RECORD_BEATS == RECORD_BEATS - 1)
+          prior_record_cycle[prior_index / RECORD_BEATS] <= cycle;
         next_index = prior_index + 1;
       end
       prior_index <= next_index;
@@ -498,7 +505,7 @@ module sic_tb;
   endtask
 
   task automatic expect_defaults(input string label);
-    expect_config(32'h0000_0803, label);
+    expect_config(DEFAULTS, label);
   endtask
 
   task automatic expect_configured(input string label);
@@ -519,6 +526,13 @@ module sic_tb;
     core_resets++;
     #(CORE_RESET_CYCLES * clk_period);
     rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset();
+    presetn = 1'b0;
+    apb_resets++;
+    #(APB_RESET_CYCLES * PCLK_PERIOD);
+    presetn = 1'b1;
   endtask
 
   // Both resets fall together and each rises after its own minimum length
@@ -656,20 +670,35 @@ module sic_tb;
     final_checks();
   endtask
 
+  // From batch 2 on, each priors record must be in before the LLR record of
+  // the same subcarrier of the previous batch leaves, because its store entry
+  // is freed well ahead of that record. Batch 1 is left out, since the port is
+  // still busy with batch 0 while the first records of batch 0 leave.
   task automatic test_priors();
+    int lead;
+    int shortest_lead;
     start_up("priors", 0);
     configure_first_batch();
     fork
       run_config_sequence(1'b0, 1'b0);
     join_none
     wait_for_output();
+    shortest_lead = 1 << 30;
     for (int b = 1; b < batches_to_run; b++) begin
       note($sformatf("NOTE priors of batch %0d started %0d cycles before the last record of batch %0d",
                      b, record_cycle[b * RECORDS - 1] - prior_start_cycle[b], b - 1));
       if (prior_start_cycle[b] > record_cycle[b * RECORDS - 1])
         report_error($sformatf("priors of batch %0d waited for batch %0d to drain, the store was not overwritten in place",
                                b, b - 1));
+      for (int s = 0; s < RECORDS && b >= 2; s++) begin
+        lead = record_cycle[(b - 1) * RECORDS + s] - prior_record_cycle[b * RECORDS + s];
+        shortest_lead = (lead < shortest_lead) ? lead : shortest_lead;
+        if (lead < 0)
+          report_error($sformatf("priors record %0d of batch %0d taken %0d cycles after llr record %0d of batch %0d left",
+                                 s, b, -lead, s, b - 1));
+      end
     end
+    note($sformatf("NOTE each priors record in at least %0d cycles before the llr record it replaces", shortest_lead));
     final_checks();
   endtask
 
@@ -704,7 +733,7 @@ module sic_tb;
   task automatic test_reset_core();
     logic [31:0] status;
     start_up("short", 0);
-    if (!configs_equal() || case_config[0] == 32'h0000_0803)
+    if (!configs_equal() || case_config[0] == DEFAULTS)
       report_error("reset_core needs one non-default configuration for the whole case");
     configure_first_batch();
     foreach (config_ready[b])
@@ -736,12 +765,35 @@ module sic_tb;
     expect_config(case_config[0], "registers after rst_n alone");
     wait_for_output();
     final_checks();
+
+    // Hold rst_n while the case configuration replaces the defaults, so that
+    // the transfer in flight at the release still carries the defaults. That
+    // transfer is lost to the reset, and both batches must run again on the
+    // new configuration.
+    write_config(DEFAULTS);
+    #(CONFIG_SETTLE_NS);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (8) @(posedge pclk);
+    write_config(case_config[0]);
+    repeat (2) @(posedge pclk);
+    rst_n = 1'b1;
+    #(CONFIG_SETTLE_NS);
+    expect_configured("after the configuration written during rst_n");
+    wait_for_output();
+    final_checks();
   endtask
 
   task automatic test_reset_apb();
+    logic [31:0] status;
+    logic [31:0] round_trip;
     start_up("short", 0);
+    inject_at = IN_WORDS;
     configure_first_batch();
-    wait (llr_index >= 10 * RECORD_BEATS);
+    wait (llr_index >= 10 * RECORD_BEATS && bad_header_sent);
+    #(CONFIG_SETTLE_NS);
+    apb_expect(ADDR_ERR, 32'd1, "ERR before presetn");
+    apb_expect(ADDR_RT, 32'd9, "RT before presetn");
 
     // presetn falls inside the access phase of a write to ITER
     @(negedge pclk);
@@ -761,7 +813,12 @@ module sic_tb;
     penable = 1'b0;
     pwrite  = 1'b0;
 
-    // First access in the first pclk cycle after the release
+    // First access in the first pclk cycle after the release. STATUS still
+    // reads its default there, because the status returns only with the first
+    // acknowledge after the release.
+    apb_read(ADDR_STATUS, status);
+    if (status != 32'd0)
+      report_error($sformatf("STATUS reads %h in the first access after presetn, expected 0", status));
     apb_expect(ADDR_ITER, 32'd3, "ITER after presetn");
     apb_expect(ADDR_DAMP, 32'd8, "DAMP after presetn");
     apb_expect(ADDR_MOD, 32'd0, "MOD after presetn");
@@ -773,6 +830,17 @@ module sic_tb;
     #(CONFIG_SETTLE_NS);
     expect_configured("after presetn");
     config_ready[1] = 1'b1;
+
+    // Second presetn once batch 1 is bound, with RT as the first access
+    wait (prior_index >= PRIOR_BEATS + 2 * RECORD_BEATS);
+    @(posedge pclk);
+    #(1.0 + 8.0 * random_fraction());
+    pulse_apb_reset();
+    apb_read(ADDR_RT, round_trip);
+    if (round_trip != 32'd0)
+      report_error($sformatf("RT reads %h in the first access after presetn, expected 0", round_trip));
+    expect_defaults("after the second presetn");
+
     wait_for_output();
     final_checks();
   endtask
@@ -829,10 +897,7 @@ module sic_tb;
         #(CONFIG_SETTLE_NS);
         expect_configured($sformatf("trial %0d, rst_n at %.2f ns", trial, offset));
       end else begin
-        presetn = 1'b0;
-        apb_resets++;
-        #(APB_RESET_CYCLES * PCLK_PERIOD);
-        presetn = 1'b1;
+        pulse_apb_reset();
         expect_defaults($sformatf("trial %0d, presetn at %.2f ns", trial, offset));
         write_config(case_config[0]);
         #(CONFIG_SETTLE_NS);
