@@ -223,8 +223,11 @@ global_connect
 
 # TAP TREES
 set tap_nets [lmap tap $taps {[[$tap findITerm Y] getNet] getName}]
+# The tap trees get no non-default rule. With double spacing on their root
+# nets, the global router gave up the rule one net at a time, with ten more
+# iterations after each, and had not finished after an hour.
 clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list $tree_buffers -sink_clustering_enable
+  -buf_list $tree_buffers -sink_clustering_enable -apply_ndr none
 # Repeaters every 80 um: at the default of 178 um a trunk wire took 130 ps
 # for 167 um.
 estimate_parasitics -placement
