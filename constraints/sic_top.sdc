@@ -84,14 +84,16 @@ if {$sdc_mode eq "shift"} {
   port_budget clk 4500 $scan_clk_in $scan_clk_out
   port_budget pclk 4500 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 } else {
-  # Functional mode never shifts, so the tester neither drives nor reads the scan ports. They
-  # get no outside budget (0 ps each way), as for any port without an interface of its own, so
-  # a path through them only needs to reach its pin or its partition within a period. Bits 4 to
-  # 23 run straight to partition scan pins, whose own budgets already take half a period inside
-  # the partition. A half-period budget here as well left the top's wire across the die 479 ps,
-  # which scan_out[23] missed by 297 ps and the feed into u_cluster3 by 190 ps (run route2,
-  # placed, ideal clocks).
-  port_budget clk 0 $scan_clk_in $scan_clk_out
+  # Functional mode never shifts, so the tester neither drives nor reads the scan ports. The
+  # top's own chains (bits 0 to 3) get no outside budget, so their ends only need to reach
+  # their pins in a period. Bits 4 to 23 run straight to partition scan pins and keep half a
+  # period each way, like every other partition port.
+  set top_bits {0 1 2}
+  set feed_bits [lrange $scan_clk_bits 3 end]
+  port_budget clk 0 [get_ports [lmap bit $top_bits {string cat scan_in\[$bit\]}]] \
+    [get_ports [lmap bit $top_bits {string cat scan_out\[$bit\]}]]
+  port_budget clk [expr {round($clk_period / 2.0 - 0.5)}] [get_ports [lmap bit $feed_bits {string cat scan_in\[$bit\]}]] \
+    [get_ports [lmap bit $feed_bits {string cat scan_out\[$bit\]}]]
   port_budget pclk 0 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 }
 

@@ -130,3 +130,33 @@ with taps and repair buffers, macros excluded.
      - not run
      - see record
      - ``route2.rst``
+   * - route3
+     - ``sic_cluster``
+     - routed, GDS, sign-off FAIL
+     - -27.5
+     - -103.1
+     - +7.6 (FF)
+     - 0
+     - 0 router, DRC passes
+     - 5,952
+     - ``route3.rst``
+   * - route3
+     - ``sic_hub``
+     - routed, GDS, sign-off running at the end of the session (RTL 58d5d69)
+     - -36.3
+     - -446
+     - passes
+     - 0
+     - 0 router
+     - see record
+     - ``route3.rst``
+   * - route3
+     - ``sic_top``
+     - placed on interim views, trunk clock tree, global-route trial
+     - +0.6 (placed), -82.9 (tree)
+     - 0 (placed)
+     - +10.9
+     - 62,843 (trial, hub crossings)
+     - not run
+     - see record
+     - ``route3.rst``

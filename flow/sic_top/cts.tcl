@@ -12,8 +12,7 @@ source flow/lib/setup.tcl
 load_stage 4_place.odb {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set top_layer [dict get $top_layers [current_design]]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M4
 # and M5, whose resistance is nearer 19.

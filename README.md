@@ -18,29 +18,30 @@ lanes between them.*
 The design is **not signed off**. RTL freeze is declared at commit 58d5d69
 (the carry-save first soft-map stage), with the partitions' outlines fixed
 in their floorplans and held by a die-area goal in each configuration.
-One RTL change followed, for a failing gate-level run: the reset pipe to
-the partitions asserts asynchronously (commit 43565c8). Later changes need
-a reason from a report, a review or a failing test.
+Three top-level RTL changes followed, each for a report or a failing test:
+the reset pipe to the partitions asserts asynchronously (43565c8) and is
+cleared from `rst_n` itself (1fa6422, gate-level runs from a random
+start), and the egress reads its records in place with the record count a
+cycle late (dc41293, the top's placed timing). The partitions' RTL has not
+changed since the freeze.
 
-The first full pass (run route2) took `sic_cluster` and `sic_hub` to GDS
-and through a whole `signoff run` each. The cluster failed on one hold miss
-of 1.5 ps, two slews a few ps over the limit, unbuffered input ports, and
-on the equivalence checks, which did not yet know that scan is inserted in
-the layout. The hub misses setup by 118 ps, has 187 slew misses, ten clock
-pins over the clock slew limit and 302 unbuffered ports, and its
-gate-level runs stop on a cluster assertion at power-up. Its routed database predates the last hub RTL change,
-which placed at -14.7 ps (run place4) but has not been routed. The top was
-placed and given a clock tree on the partitions' clock-tree-stage views,
-with setup and hold misses left, and was not routed by the end of this
-pass, so it has no GDS and no sign-off run yet. Flat timing has not been
+The second full pass (run route3, commits up to this one) rebuilt both
+partitions from synthesis to GDS. `sic_cluster` passes every sign-off check
+except setup, which misses by 27.5 ps at ten endpoints behind hold buffers.
+`sic_hub` misses setup by 36.3 ps (42 endpoints, against 118.2 ps in run
+route2) and has 95 slews over the limit; its sign-off run had not finished
+its clock, DRC, coverage, mutant and gate-level checks at the end of the
+session. The top now places at +0.6 ps and has a clock trunk of its own, but
+global routing overflows over the hub, which blocks M2 to M6, so the top has
+no routed database, no GDS and no sign-off run. Flat timing has not been
 run. What is open is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route2 |
-| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route2 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +10.7 ps; hub -118.2 ps (-14.7 ps placed with commit 58d5d69); top not routed | route2, place4 |
-| Hold, FF, extracted | 0 ps or more | cluster -1.5 ps; hub passes | route2 |
+| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route3 |
+| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route3 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster -27.5 ps; hub -36.3 ps; top +0.6 ps placed, not routed | route3 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps; hub passes | route3 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | hub over (64,960 placed, buffers aside) | route2 |
 | Utilization | cluster 54%, hub 46% | 56.2%, 50% with macros and taps after routing | route2 |
