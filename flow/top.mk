@@ -82,8 +82,8 @@ $(eval $(call top_stage,3_pdn,$(TOP_BUILD)/2_floorplan.odb,pdn))
 $(eval $(call top_stage,4_place,$(TOP_BUILD)/3_pdn.odb,place,$(PROJECT_ROOT)/constraints/sic_top.sdc \
   $(wildcard $(CLUSTER_LIB) $(HUB_LIB))))
 
-# The top builds its own clock trunk; routing and the final files share the
-# partitions' scripts.
+# The top builds its own clock trunk and routes with its own script. The final
+# files share the partitions' script.
 PARTITION_VIEW_FILES = $(CLUSTER_LEF) $(HUB_LEF) \
   $(foreach corner,slow fast,$(dir $(CLUSTER_LEF))sic_cluster_$(corner).lib $(dir $(HUB_LEF))sic_hub_$(corner).lib)
 
@@ -100,7 +100,8 @@ endef
 
 $(eval $(call top_stage,5_cts,$(TOP_BUILD)/4_place.odb,cts,$(PROJECT_ROOT)/flow/lib/setup.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
-$(eval $(call top_shared_stage,6_route,$(TOP_BUILD)/5_cts.odb,route))
+$(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flow/lib/setup.tcl \
+  $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 $(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_route.odb,final))
 $(eval $(call gds,sic_top,$(CLUSTER_LEF) $(HUB_LEF),$(dir $(CLUSTER_LEF))6_final.gds $(dir $(HUB_LEF))6_final.gds))
 

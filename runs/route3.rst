@@ -131,6 +131,9 @@ The top's placement on the new egress RTL (records read in place, the
 record count a cycle late, scan ports without a functional budget) met
 setup with ideal clocks at +0.6 ps, TNS 0, against -282.8 ps in run
 route2. That run used the partitions' clock-tree views (``build/views_int``).
+The scan ports' functional budget of 0 used there was reverted afterwards,
+because the sign-off SDC check wants half a period on the feed-through scan
+bits 4 to 23, so later top runs have the budgets of commit 43565c8 again.
 
 Clock tree. On that placement the tree builder's single H-tree gave register
 arrivals from 416 to 655 ps at SS (standard deviation 80 ps). A dump of the
