@@ -160,3 +160,33 @@ with taps and repair buffers, macros excluded.
      - not run
      - see record
      - ``route3.rst``
+   * - route4
+     - ``sic_cluster``
+     - ECO trials on the route3 database, none routed
+     - -26.5 (before), +5.5 estimated after resizing
+     - -95.3 (before)
+     - +7.6
+     - not run
+     - 655,887 router violations at 60% of the first round, stopped
+     - see record
+     - ``route4.rst``
+   * - route4
+     - ``sic_hub``
+     - sign-off of the route3 database with ``--record``
+     - -36.3
+     - -379.8 (ECO session's extraction)
+     - +8.7 (FF)
+     - 0
+     - DRC passes
+     - 8,652
+     - ``route4.rst``
+   * - route4
+     - ``sic_top``
+     - placed by columns, trunk tree, routed with two router rounds, GDS
+     - -82.0 (placed), -175.5 (tree), -184.1 (global route), -720.1 (final)
+     - -45,734 (final)
+     - +11.0 (tree), -51.9 (final)
+     - 14,158
+     - 54,547 router
+     - see record
+     - ``route4.rst``

@@ -47,3 +47,33 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 [[goal]]
 figure = "die_area_um2"
 max = 197759
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge_toggle", "u_config_cdc.request_toggle"]
+reason = "toggles of the configuration handshake between pclk and clk, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.rst_out_n"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_rst_n", "reset_pipe", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_out_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer and the reset pipe"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.snapshot_modulation", "u_config_cdc.snapshot_iterations", "u_config_cdc.snapshot_damping"]
+to = ["u_config_cdc.newest_modulation", "u_config_cdc.newest_iterations", "u_config_cdc.newest_damping"]
+reason = "configuration snapshot held in pclk while the request toggle crosses, captured in clk on its synchronized edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_round_trip", "u_config_cdc.status_records", "u_config_cdc.status_errors", "u_config_cdc.status_configured"]
+to = ["u_apb_regs.round_trip", "u_apb_regs.records", "u_apb_regs.errors", "u_apb_regs.configured"]
+reason = "status held in clk while the acknowledge toggle crosses, captured in pclk on its synchronized edge"

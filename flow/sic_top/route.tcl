@@ -75,8 +75,8 @@ check_placement
 # DETAILED ROUTE
 # The kit's technology LEF has no antenna rules, so no diodes are inserted.
 # With the overflow above, the router cannot converge: its first round took
-# 25 minutes and ended with some 75,000 violations (run route4). It stops
-# after that round, with the violations in its report.
+# 26 minutes and left 88,485 violations (run route4). It stops after its
+# second round, with the violations in its report.
 detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 1 -verbose 1
 
 # REPORT

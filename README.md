@@ -25,23 +25,37 @@ start), and the egress reads its records in place with the record count a
 cycle late (dc41293, the top's placed timing). The partitions' RTL has not
 changed since the freeze.
 
-The second full pass (run route3, commits up to this one) rebuilt both
-partitions from synthesis to GDS. `sic_cluster` passes every sign-off check
-except setup, which misses by 27.5 ps at ten endpoints behind hold buffers.
-`sic_hub` misses setup by 36.3 ps (42 endpoints, against 118.2 ps in run
-route2) and has 95 slews over the limit; its sign-off run had not finished
-its clock, DRC, coverage, mutant and gate-level checks at the end of the
-session. The top now places at +0.6 ps and has a clock trunk of its own, but
-global routing overflows over the hub, which blocks M2 to M6, so the top has
-no routed database, no GDS and no sign-off run. Flat timing has not been
-run. What is open is listed in `signoff/pending`.
+The second full pass (run route3) rebuilt both partitions from synthesis
+to GDS, and run route4 took the top to a routed database. `sic_cluster`
+passes every sign-off check except setup, which misses by 27.5 ps at ten
+endpoints behind hold buffers. `sic_hub` misses setup by 36.3 ps (42
+endpoints), has 95 slews over the limit and is over its size limit; its
+clock and gate-level checks pass since the SRAMs got leaf buffers of their
+own and the bench powers up with a reset edge (sign-off run of route4 on
+the route3 database). An ECO stage on the routed databases was tried in
+three forms and none gave a routed database, so the flow has none yet.
+
+The top no longer places its east logic across the hub, but it still does
+not route: the hub blocks every horizontal layer up to M6, and the 12 um
+channel east of it has too few vertical tracks for the hub's east data.
+Global routing left 14,158 overflows, and the detailed router's two rounds
+leave 54,547 violations in the database (run route4, `runs/route4.rst`). The
+next pass should route the hub only up to M5, as the cluster already is,
+and line up the hub's east pins with the east clusters' windows.
+
+The top's sign-off run had reported its bench, equivalence, gate-level, mutant and RTL checks as passing, and slack,
+slews, clocks, SDC, IR drop and routing as failing, with DRC and LVS still
+running at the end of the session. Scan shift passes through all 24 chains
+of the top's final netlist, and flat timing has not been run. What is open
+is listed in `signoff/pending`. The figures come from commit 8171d80 and
+the run records of route3 and route4.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route3 |
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route3 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster -27.5 ps; hub -36.3 ps; top +0.6 ps placed, not routed | route3 |
-| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps; hub passes | route3 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster -27.5 ps; hub -36.3 ps; top -720.1 ps on unfinished routing | route3, route4 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps; hub +8.7 ps; top -51.9 ps on unfinished routing | route3, route4 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | hub over (64,960 placed, buffers aside) | route2 |
 | Utilization | cluster 54%, hub 46% | 56.2%, 50% with macros and taps after routing | route2 |
@@ -49,7 +63,7 @@ run. What is open is listed in `signoff/pending`.
 | SLVT share | at most 32% at every level | 0% (SLVT not used) | route2 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
 | Static IR drop | 0.6% in each partition | cluster 0.37%, hub 0.33% | route2 |
-| DRC, LVS | no class beyond a stock block's | cluster and hub pass | route2 |
+| DRC, LVS | no class beyond a stock block's | cluster and hub pass; top 54,547 router violations | route2, route4 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
 
@@ -90,7 +104,8 @@ the sign-off command on the top with the checks lock, design, bench,
 coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top. A run in a fresh clone of commit
-43565c8 passed in 14 minutes on 15 cores, beside other runs.
+8171d80, with an empty `HOME`, passed in about 20 minutes on 15 cores,
+beside other runs.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
