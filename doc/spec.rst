@@ -763,4 +763,9 @@ mesh. IR drop is analysed with feed points on M9 at a 50 um bump pitch. The
 partition, with 1.5 mW for each SRAM.
 
 Threshold voltages: LVT first (flops and clock buffers), RVT where slack
-allows, SLVT only by repair, at most 32% of cells at every level.
+allows, SLVT only by repair, at most 32% of cells at every level. The top's
+placement and tree repairs may use SLVT. After routing, each partition's
+ECO stage swaps the cells on paths that miss setup at SS for their SLVT
+twins. In the kit's LEFs the twins differ only in the threshold implant, so
+no wire moves and the routed database needs no new routing. A swap that
+pulls hold under 2 ps at FF is taken back.

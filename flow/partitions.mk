@@ -9,8 +9,8 @@ VIEW_CORNERS = slow typical fast
 views = $(BUILD_ROOT)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(1)/$(1)_$(corner).lib)
 
 .PHONY: synth-cluster floorplan-cluster pdn-cluster place-cluster picture-cluster \
-        cts-cluster route-cluster final-cluster scan-sim-cluster abstract-cluster \
-        synth-hub floorplan-hub pdn-hub place-hub picture-hub cts-hub route-hub final-hub \
+        cts-cluster route-cluster eco-cluster final-cluster scan-sim-cluster abstract-cluster \
+        synth-hub floorplan-hub pdn-hub place-hub picture-hub cts-hub route-hub eco-hub final-hub \
         scan-sim-hub abstract-hub \
         partitions FORCE
 
@@ -21,6 +21,7 @@ place-cluster: $(BUILD_ROOT)/sic_cluster/4_place.odb
 picture-cluster: $(BUILD_ROOT)/sic_cluster/4_place.png
 cts-cluster: $(BUILD_ROOT)/sic_cluster/5_cts.odb
 route-cluster: $(BUILD_ROOT)/sic_cluster/6_route.odb
+eco-cluster: $(BUILD_ROOT)/sic_cluster/6_eco.odb
 final-cluster: $(BUILD_ROOT)/sic_cluster/6_final.gds $(BUILD_ROOT)/sic_cluster/6_final.png
 scan-sim-cluster: scan-sim-sic_cluster
 abstract-cluster: $(call views,sic_cluster)
@@ -32,6 +33,7 @@ place-hub: $(BUILD_ROOT)/sic_hub/4_place.odb
 picture-hub: $(BUILD_ROOT)/sic_hub/4_place.png
 cts-hub: $(BUILD_ROOT)/sic_hub/5_cts.odb
 route-hub: $(BUILD_ROOT)/sic_hub/6_route.odb
+eco-hub: $(BUILD_ROOT)/sic_hub/6_eco.odb
 final-hub: $(BUILD_ROOT)/sic_hub/6_final.gds $(BUILD_ROOT)/sic_hub/6_final.png
 scan-sim-hub: scan-sim-sic_hub
 abstract-hub: $(call views,sic_hub)
@@ -39,6 +41,7 @@ abstract-hub: $(call views,sic_hub)
 partitions: place-cluster place-hub
 
 FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl scan.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/lib/, vt.tcl eco_extract.tcl eco_vt.tcl)
 
 # A stage reruns only when the content of its inputs or its settings changes.
 # Each .sha file is rewritten only when the hash moves, so make sees a new date
@@ -88,9 +91,9 @@ endef
 
 # The fakeram macros have no layout in the kit, so their cells stay empty in
 # the stream.
-KLAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+KLAYOUT_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef
-CELL_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define gds
 $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb $(3)
@@ -139,7 +142,8 @@ $(call stage,$(1),3_pdn,$(BUILD_ROOT)/$(1)/2_floorplan.odb,flow/$(1)/pdn.tcl)
 $(call stage,$(1),4_place,$(BUILD_ROOT)/$(1)/3_pdn.odb,flow/$(1)/place.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc)
 $(call stage,$(1),5_cts,$(BUILD_ROOT)/$(1)/4_place.odb,flow/lib/cts.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc)
 $(call stage,$(1),6_route,$(BUILD_ROOT)/$(1)/5_cts.odb,flow/lib/route.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc)
-$(call stage,$(1),6_final,$(BUILD_ROOT)/$(1)/6_route.odb,flow/lib/final.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc)
+$(call stage,$(1),6_eco,$(BUILD_ROOT)/$(1)/6_route.odb,flow/lib/eco.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc $(ECO_SCRIPTS))
+$(call stage,$(1),6_final,$(BUILD_ROOT)/$(1)/6_eco.odb,flow/lib/final.tcl,$(PROJECT_ROOT)/constraints/$(1).sdc $(PROJECT_ROOT)/flow/lib/vt.tcl)
 $(call gds,$(1))
 $(call picture,$(1))
 $(call scan_sim,$(1))

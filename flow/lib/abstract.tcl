@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/vt.tcl
 
 set stage $::env(ABSTRACT_STAGE)
 set view $::env(VIEW)

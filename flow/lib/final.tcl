@@ -1,6 +1,8 @@
 source flow/lib/setup.tcl
+source flow/lib/vt.tcl
 set ::clock_tree_built 1
-load_stage 6_route.odb {slow fast}
+# A partition's final stage starts from its ECO stage, the top's from its route.
+load_stage [expr {[file tail $build] eq "sic_top" ? "6_route.odb" : "6_eco.odb"}] {slow fast}
 set design [current_design]
 
 # HAND-OFF FILES
