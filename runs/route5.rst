@@ -1,6 +1,96 @@
 Run route5: hub on M5, threshold ECO, second routed top
 =======================================================
 
+This run started from commit bacda36 on an empty build folder, so every
+level was built again from synthesis. The partitions came back to their
+route3 figures (cluster -26.5 ps, as in the ECO session of run route4), so
+the flow repeats. The new part is an ECO stage between routing and the
+final stage.
+
+Threshold ECO
+-------------
+
+In the kit's LEFs an SLVT cell has the same size, pins and obstructions as
+its LVT and RVT twins, and only the implant layer differs (compared cell by
+cell for all 212 cells). Swapping masters on the routed database therefore
+moves no wire. The stage (``flow/lib/eco.tcl``) writes the routed netlist
+and extracts it in a session of its own, because extraction drops the
+router's patches. ``sta`` then times it at SS and FF with those parasitics.
+In each pass every endpoint under +5 ps gives up its worst path's slowest
+LVT or RVT cell. Afterwards, any swapped cell on a path whose hold slack
+fell under 2 ps at FF would be swapped back. The swaps are then made on the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup before
+     - Swaps
+     - Setup after (ECO session)
+     - Setup after (final stage)
+     - Hold at FF
+   * - ``sic_cluster``
+     - -26.5 ps
+     - 12
+     - +5.5 ps
+     - +5.5 ps
+     - +7.6 ps, unchanged
+   * - ``sic_hub``
+     - -31.3 ps
+     - 94
+     - +5.1 ps
+     - +3.3 ps
+     - +8.4 ps, unchanged
+
+The annotation check of the stage first stopped the run on 430 drivers
+without parasitics. They were the tree's dummy loads (``clkload*``), which
+drive no net, so the check now counts only drivers of nets with loads.
+
+Cluster sign-off
+----------------
+
+With the cluster's slack row removed from ``signoff/pending``, a whole run
+(``signoff run signoff/sic_cluster.toml -j 6 --record``) signed the cluster
+off. Setup is +5.5 ps at SS (``slot_pos[1]`` to ``operand_im[6]``), hold
++7.6 ps at FF::
+
+   N/A frozen the configuration freezes nothing
+   PASS lock 2 of 2 items passed, 0 s
+   N/A rebuilt no [[rebuilt]] view is listed
+   PASS design 14 of 14 items passed, 1 s
+   PASS size 2 of 2 items passed, 16 s
+   PASS structure 6 of 6 items passed, 16 s
+   N/A antenna the kit has no antenna rules
+   PASS placement 4 of 4 items passed, 28 s
+   PASS equiv 6 of 6 items passed, 35 s
+   PASS crossings 2 of 2 items passed, 38 s
+   PASS grid 7 of 7 items passed, 50 s
+   PASS lvs 7 of 7 items passed, 80 s
+   PASS bench 14 of 14 items passed, 85 s
+   PASS coverage 3 of 3 items passed, 85 s
+   PASS macros 7 of 7 items passed, 105 s
+   PASS parasitics 3 of 3 items passed, 179 s
+   PASS slack 36 of 36 items passed, 180 s
+   PASS electrical 13 of 13 items passed, 180 s
+   PASS corners 11 of 11 items passed, 180 s
+   PASS rtl 6 of 6 items passed, 181 s
+   PASS exceptions 3 of 3 items passed, 336 s
+   PASS constrained 19 of 19 items passed, 336 s
+   PASS clocks 10 of 10 items passed, 336 s
+   PASS sdc 20 of 20 items passed, 336 s
+   PASS routing 5 of 5 items passed, 352 s
+   PASS power 3 of 3 items passed, 360 s
+   PASS ir 2 of 2 items passed, 429 s
+   PASS gatesim 22 of 22 items passed, 473 s
+   PASS drc 3 of 3 items passed, 498 s
+   PASS mutants 2 of 2 items passed, 529 s
+   N/A levels no macro is a hardened block with a gds and no netlist
+   PASS goals 1 of 1 items passed, 0 s
+   N/A faults no [[fault]] is listed for this run
+   N/A record 14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sic_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Hub mutant 29
 -------------
 

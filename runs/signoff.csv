@@ -8,8 +8,8 @@ sic_cluster,excepted_endpoints,0
 sic_cluster,exceptions,1
 sic_cluster,hold_slack_ns,0.0076
 sic_cluster,period_ns,1.017
-sic_cluster,power_mw,34.2792
-sic_cluster,setup_slack_ns,-0.027513
+sic_cluster,power_mw,34.2797
+sic_cluster,setup_slack_ns,0.005482
 sic_cluster,synth_cells,41494
 sic_cluster,timed_endpoints,18998
 sic_cluster,wire_length_um,217517
