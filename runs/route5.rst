@@ -45,7 +45,11 @@ routed database.
 
 The annotation check of the stage first stopped the run on 430 drivers
 without parasitics. They were the tree's dummy loads (``clkload*``), which
-drive no net, so the check now counts only drivers of nets with loads.
+drive no net, so the check now counts only drivers of nets with loads. On
+a copy of the cluster's parasitics with every 50th net left out, it fails
+as it should::
+
+   ECO FAIL: 934 drivers of loaded nets have no parasitics
 
 Cluster sign-off
 ----------------
@@ -125,3 +129,25 @@ and global routing stopped with 2,371 horizontal overflows (GRT-0116),
 block M1 to M4, so with M6 gone no horizontal route can cross the hub's
 north and south ends. The hub therefore keeps M6, as planned, and the
 flow was put back to it.
+
+Hub sign-off
+------------
+
+The hub's whole run on the ECO database (``signoff run
+signoff/sic_hub.toml -j 6 --record``) passes setup (+1.7 ps at SS) and hold
+(+8.4 ps at FF). The threshold swaps also cut the slew misses from 95 to
+15, all at SS (worst 346.7 ps at ``_26379_/A`` against 320 ps), with none
+left at TT or FF. The size check is open at 62,051 cells against 54,000::
+
+   N/A rebuilt no [[rebuilt]] view is listed
+   N/A frozen the configuration freezes nothing
+   OPEN size 1 of 2 items passed, 20 s
+   N/A antenna the kit has no antenna rules
+   OPEN electrical 11 of 13 items passed, 328 s
+   FAIL slack 36 of 37 items passed, 329 s
+   N/A levels no macro is a hardened block with a gds and no netlist
+   N/A faults no [[fault]] is listed for this run
+   N/A record 14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sic_hub (not signed off): 25 passed; failed: slack; open: size, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slack failure is the stale pending row, which was then removed.
