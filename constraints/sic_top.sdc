@@ -85,16 +85,16 @@ if {$sdc_mode eq "shift"} {
   port_budget pclk 4500 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 } else {
   # Functional mode never shifts, so the tester neither drives nor reads the scan ports. The
-  # top's own chains (bits 0 to 3) get no outside budget, so their ends only need to reach
-  # their pins in a period. Bits 4 to 23 run straight to partition scan pins and keep half a
-  # period each way, like every other partition port.
+  # top's own chains (bits 0 to 3) end on registers spread over the die, far from their pins, so
+  # their ports keep a tenth of a period outside. Bits 4 to 23 run straight to partition scan pins
+  # and keep half a period each way, like every other partition port.
   set top_bits {0 1 2}
   set feed_bits [lrange $scan_clk_bits 3 end]
-  port_budget clk 0 [get_ports [lmap bit $top_bits {string cat scan_in\[$bit\]}]] \
+  port_budget clk 100 [get_ports [lmap bit $top_bits {string cat scan_in\[$bit\]}]] \
     [get_ports [lmap bit $top_bits {string cat scan_out\[$bit\]}]]
   port_budget clk [expr {round($clk_period / 2.0 - 0.5)}] [get_ports [lmap bit $feed_bits {string cat scan_in\[$bit\]}]] \
     [get_ports [lmap bit $feed_bits {string cat scan_out\[$bit\]}]]
-  port_budget pclk 0 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
+  port_budget pclk 1000 [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 }
 
 # ASYNCHRONOUS INPUTS

@@ -89,7 +89,7 @@ PARTITION_VIEW_FILES = $(CLUSTER_LEF) $(HUB_LEF) \
 
 define top_shared_stage
 $(TOP_BUILD)/stamps/$(1).sha: $(2)
-$(TOP_BUILD)/stamps/$(1).sha: STAGE_INPUTS = $(2) $(PROJECT_ROOT)/flow/lib/$(3).tcl $(PROJECT_ROOT)/flow/lib/setup.tcl \
+$(TOP_BUILD)/stamps/$(1).sha: STAGE_INPUTS = $(2) $(PROJECT_ROOT)/flow/lib/$(3).tcl $(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
@@ -98,9 +98,9 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1).sha
 	  -log $(TOP_BUILD)/logs/$(1).log flow/lib/$(3).tcl
 endef
 
-$(eval $(call top_stage,5_cts,$(TOP_BUILD)/4_place.odb,cts,$(PROJECT_ROOT)/flow/lib/setup.tcl \
+$(eval $(call top_stage,5_cts,$(TOP_BUILD)/4_place.odb,cts,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
-$(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flow/lib/setup.tcl \
+$(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 $(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_route.odb,final))
 $(eval $(call gds,sic_top,$(CLUSTER_LEF) $(HUB_LEF),$(dir $(CLUSTER_LEF))6_final.gds $(dir $(HUB_LEF))6_final.gds))

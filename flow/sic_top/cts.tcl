@@ -9,6 +9,7 @@
 # of its own that leads the registers' mean by the partition's insertion
 # delay, so that the partition's registers come at the top's mean.
 source flow/lib/setup.tcl
+source flow/lib/vt.tcl
 load_stage 4_place.odb {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,6 +5,7 @@ source flow/lib/scan.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(CLUSTER_LEF)
 read_lef $::env(HUB_LEF)
 

@@ -5,7 +5,9 @@ read_db $build/3_pdn.odb
 read_sdc constraints/sic_top.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *SL}
+# SLVT cells are free here. With LVT and RVT only, the egress missed -50 ps
+# after placement (run route4: -82.0 ps).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 # GLOBAL PLACEMENT
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

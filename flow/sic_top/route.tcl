@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/vt.tcl
 set ::clock_tree_built 1
 load_stage 5_cts.odb {slow fast}
 set_wire_rc -clock -layer M5
@@ -61,9 +62,9 @@ write_db $build/6_global_route.odb
 # FILL
 # Every row is filled, with the taps kept. Fill goes in ahead of the router,
 # because decap cells added after routing can break spacing to its wires.
-# Rows of both Vt flavours need their own fill.
+# Each Vt flavour needs fill of its own implant.
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }

@@ -13,8 +13,8 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 
 # LIBRARIES
-foreach vt {LVT RVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2[12]*.lib*]] {
     read_liberty $lib
   }
 }
