@@ -150,4 +150,10 @@ left at TT or FF. The size check is open at 62,051 cells against 54,000::
    N/A record 14 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL sic_hub (not signed off): 25 passed; failed: slack; open: size, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The slack failure is the stale pending row, which was then removed.
+The slack failure is the stale pending row. With it removed, the next
+whole run ended ``SIGNOFF OPEN sic_hub (not signed off): 26 passed; open:
+size, electrical``.
+
+.. image:: route5_sic_cluster.png
+
+.. image:: route5_sic_hub.png

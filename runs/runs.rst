@@ -190,3 +190,33 @@ with taps and repair buffers, macros excluded.
      - 54,547 router
      - see record
      - ``route4.rst``
+   * - route5
+     - ``sic_hub``
+     - placed with M5 as top layer (trial)
+     - not timed
+     - not timed
+     - not timed
+     - 2,371 (global route stopped, GRT-0116)
+     - not run
+     - see record
+     - ``route5.rst``
+   * - route5
+     - ``sic_cluster``
+     - rebuilt, threshold ECO, GDS, SIGNOFF PASS
+     - -26.5 (routed), +5.5 (ECO, sign-off)
+     - 0 (sign-off)
+     - +7.6 (FF)
+     - 0
+     - DRC passes
+     - 5,952
+     - ``route5.rst``
+   * - route5
+     - ``sic_hub``
+     - rebuilt on M6, threshold ECO, GDS, sign-off open (size, slews)
+     - -31.3 (routed), +1.7 (sign-off)
+     - 0 (sign-off)
+     - +8.4 (FF)
+     - 0
+     - DRC passes
+     - 8,653
+     - ``route5.rst``
