@@ -1,5 +1,5 @@
-Run route5: hub on M5, threshold ECO, second routed top
-=======================================================
+Run route5: threshold ECO, cluster signed off, second routed top
+================================================================
 
 This run started from commit bacda36 on an empty build folder, so every
 level was built again from synthesis. The partitions came back to their
@@ -157,3 +157,126 @@ size, electrical``.
 .. image:: route5_sic_cluster.png
 
 .. image:: route5_sic_hub.png
+
+Top
+---
+
+The top was built on the ECO'd partitions' views with three changes.
+Placement and the tree's repairs may now use SLVT, the top's own scan
+ports get a functional budget (100 ps on clk, 1,000 ps on pclk; the
+feed-through bits keep half a period), and M8 and M9 are strapped at
+12.5 um in place of 25 um. Placed timing met the -50 ps aim for the first
+time, with 146 SLVT cells (0.6%)::
+
+   worst slack max -8.71
+   tns max -16.64
+
+A first attempt of the route stage stopped at fill placement, because
+SLVT rows need fill of their own implant (``DPL-0050 No fillers found for
+SLVTN``). With SLVT fill added, the stage ran as in run route4 (congestion
+allowed, no repair after global routing, two detailed-route rounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run route4
+     - Run route5
+   * - Placed setup
+     - -82.0 ps
+     - -8.7 ps
+   * - After the tree (hold buffers)
+     - -175.5 ps, hold +11.0 ps (2,875)
+     - -86.2 ps, hold +11.0 ps (2,609)
+   * - Global route
+     - 14,158 overflows, -184.1 ps
+     - 11,568 congested gcells (10,218 at capacity 0), -146.1 ps, hold -3.9 ps
+   * - Detailed route, rounds 1 and 2
+     - 122,171 and 54,547 violations
+     - 94,275 and 48,106 violations
+   * - Final setup and hold (SS)
+     - -720.1 ps and -51.9 ps
+     - -273.3 ps and -23.5 ps
+
+The top still does not route. The hub keeps M6 (see above), so the
+congestion of run route4 over the hub, the keep-out and the east channel
+remains, and the figures after routing rest on opens and shorts.
+
+.. image:: route5_sic_top.png
+
+Top sign-off
+------------
+
+The top's run (``signoff run signoff/sic_top.toml -j 12 --only ...``, all
+checks but DRC, LVS, coverage and mutants, which CI runs on the RTL) took
+about ten minutes::
+
+   PASS lock 2 of 2 items passed, 0 s
+   PASS design 14 of 14 items passed, 1 s
+   PASS bench 15 of 15 items passed, 19 s
+   PASS size 2 of 2 items passed, 30 s
+   PASS structure 6 of 6 items passed, 45 s
+   PASS equiv 6 of 6 items passed, 47 s
+   PASS parasitics 3 of 3 items passed, 85 s
+   OPEN electrical 7 of 13 items passed, 85 s
+   OPEN slack 34 of 42 items passed, 86 s
+   PASS corners 11 of 11 items passed, 87 s
+   PASS placement 4 of 4 items passed, 89 s
+   PASS rtl 6 of 6 items passed, 101 s
+   PASS gatesim 22 of 22 items passed, 110 s
+   PASS crossings 7 of 7 items passed, 113 s
+   PASS power 4 of 4 items passed, 132 s
+   PASS grid 7 of 7 items passed, 146 s
+   PASS macros 11 of 11 items passed, 149 s
+   FAIL clocks 16 of 17 items passed, 203 s
+   PASS constrained 19 of 19 items passed, 203 s
+   PASS exceptions 3 of 3 items passed, 203 s
+   PASS sdc 21 of 21 items passed, 203 s
+   OPEN ir 1 of 2 items passed, 400 s
+   OPEN routing 4 of 40 items passed, 589 s
+   OPEN levels 1 of 2 items passed, 0 s
+   PASS goals 3 of 3 items passed, 0 s
+   SIGNOFF FAIL sic_top (not signed off): 19 passed; failed: clocks; open: routing, ir, slack, electrical, levels; not run: coverage, mutants, frozen, antenna, drc, lvs, rebuilt, faults, record
+
+- Clocks and SDC now pass. Port skew is 39.2 ps, and the top's own scan
+  ports have their budget. The clocks failure above is the stale pending
+  row, which was then removed, as was the project row for the scan
+  budget.
+- Slack: setup -273.3 ps at SS (212 endpoints, ``u_egress/beat[1]`` to
+  ``u_llr_slice``), output setup -208.1 ps at ``scan_out[22]`` from
+  ``u_cluster3``, hold -8.2 ps at FF (12 endpoints, ``prior_data`` into
+  ``u_prior_slice``). All of it lies on the router's unfinished wiring.
+- IR drop: VSS 3.02% (21.1 mV over ``u_cluster3``) against 2.4%, and VDD
+  within the limit, with M8 and M9 at 12.5 um (3.7% and 4.4% at 25 um in
+  run route4). The supply is fed over every M9 strap. The specification's
+  50 um bump feed is not modelled, because the configuration names no
+  sources.
+- Routing: 35,685 markers in 36 of 40 rules.
+- Levels: open, because the hub's own run is open.
+
+Flat timing
+-----------
+
+``make flat-timing`` ran for the first time to the end. Two faults of the
+script were fixed first: the partitions' pin lists were passed whole to
+``get_full_name``, and the SPEFs name the netlists' flat instances with
+``/`` under the divider ``|``, which sta could not match until the names
+were escaped in a copy (2,705 drivers without parasitics before, most of
+them the tree's dummy loads, which are now left out as in the ECO stage).
+With the three levels' sign-off netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Whole chip
+     - Worst partition boundary
+   * - SS, setup
+     - -422.3 ps
+     - into ``u_cluster2`` (-422.3 ps), into ``u_cluster3`` (-282.0 ps), out of ``u_hub`` (-184.4 ps)
+   * - FF, hold
+     - -6.7 ps
+     - into ``u_cluster1`` (-6.7 ps), into ``u_hub`` (+3.4 ps)
+
+The misses run through the top's unfinished routing, so they say more
+about the router than about the partitions' budgets.

@@ -220,3 +220,13 @@ with taps and repair buffers, macros excluded.
      - DRC passes
      - 8,653
      - ``route5.rst``
+   * - route5
+     - ``sic_top``
+     - placed with SLVT, trunk tree, routed with two router rounds, GDS
+     - -8.7 (placed), -86.2 (tree), -146.1 (global route), -273.3 (final)
+     - -29,479.8 (final)
+     - +11.0 (tree), -23.5 (final)
+     - 11,568 gcells
+     - 48,106 router
+     - see record
+     - ``route5.rst``

@@ -15,8 +15,8 @@ proc need {path} {
 }
 
 # LIBRARIES
-foreach vt {LVT RVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2[12]*.lib*]] {
     read_liberty $lib
   }
 }
@@ -37,15 +37,27 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # PARASITICS
-read_spef [need $runs/sic_top/parasitics/$corner.spef]
+# The SPEFs keep the netlists' flat names, which hold '/', under the divider '|'.
+# sta takes '/' as its divider, so those names are escaped in a copy.
+proc escaped_spef {level} {
+  global runs corner report_file
+  set copy [file dirname $report_file]/${level}_$corner.spef
+  exec sed -e {s#^\*DIVIDER |#*DIVIDER /#} -e {/^\*[0-9]/ s#/#\\/#g} \
+    [need $runs/$level/parasitics/$corner.spef] > $copy
+  return $copy
+}
+read_spef [escaped_spef sic_top]
+foreach level {sic_cluster sic_hub} {
+  set spef($level) [escaped_spef $level]
+}
 foreach {instance level} $partitions {
-  read_spef -path $instance [need $runs/$level/parasitics/$corner.spef]
+  read_spef -path $instance $spef($level)
 }
 
 # REPORT
 set report [open $report_file w]
 set check [expr {$corner eq "FF" ? "min" : "max"}]
-set worst [sta::worst_slack_cmd $check]
+set worst [sta::worst_slack -$check]
 puts $report "corner $corner, [expr {$check eq "max" ? "setup" : "hold"}]"
 puts $report [format "%-24s %10.1f ps" "whole chip" $worst]
 
@@ -53,7 +65,7 @@ puts $report [format "%-24s %10.1f ps" "whole chip" $worst]
 foreach {instance level} $partitions {
   foreach direction {in out} {
     set pins [get_pins -quiet $instance/* -filter "direction == ${direction}put"]
-    set pins [lsearch -all -inline -not -glob [get_full_name $pins] "*/clk"]
+    set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] "*/clk"]
     set path [find_timing_paths -path_delay $check -through [get_pins $pins] -group_path_count 1]
     if {[llength $path]} {
       set slack [get_property [lindex $path 0] slack]
@@ -64,14 +76,29 @@ foreach {instance level} $partitions {
   }
 }
 report_checks -path_delay $check -group_path_count 3 -digits 1 > $report_file.paths
-report_parasitic_annotation > $report_file.annotation
+report_parasitic_annotation -report_unannotated > $report_file.annotation
 close $report
 
+# Every driver of a net with loads must have parasitics. The tree's dummy
+# loads drive no net and are left out.
 set file [open $report_file.annotation]
 set annotation [read $file]
 close $file
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || $unannotated > 0} {
-  puts "FLAT FAIL: parasitics incomplete, see $report_file.annotation"
+if {![regexp {Found (\d+) unannotated} $annotation]} {
+  puts "FLAT FAIL: no annotation report in $report_file.annotation"
+  exit 1
+}
+set missing 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr missing
+  }
+}
+if {$missing} {
+  puts "FLAT FAIL: $missing drivers of loaded nets have no parasitics, see $report_file.annotation"
   exit 1
 }
 if {$worst < 0} {

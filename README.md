@@ -7,9 +7,9 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_cluster routed](runs/route2_sic_cluster.png)
+![sic_cluster routed](runs/route5_sic_cluster.png)
 
-*`sic_cluster` routed (run route2): the two Gram SRAMs stacked on the west
+*`sic_cluster` routed (run route5): the two Gram SRAMs stacked on the west
 edge, the matched-filter SRAM at the north end of the east edge, and the
 lanes between them.*
 
@@ -25,45 +25,45 @@ start), and the egress reads its records in place with the record count a
 cycle late (dc41293, the top's placed timing). The partitions' RTL has not
 changed since the freeze.
 
-The second full pass (run route3) rebuilt both partitions from synthesis
-to GDS, and run route4 took the top to a routed database. `sic_cluster`
-passes every sign-off check except setup, which misses by 27.5 ps at ten
-endpoints behind hold buffers. `sic_hub` misses setup by 36.3 ps (42
-endpoints), has 95 slews over the limit and is over its size limit; its
-clock and gate-level checks pass since the SRAMs got leaf buffers of their
-own and the bench powers up with a reset edge (sign-off run of route4 on
-the route3 database). An ECO stage on the routed databases was tried in
-three forms and none gave a routed database, so the flow has none yet.
+Run route5 rebuilt every level from synthesis and added an ECO stage to
+the partitions. On the routed database, cells on the paths that miss setup
+are swapped for their SLVT twins, which share footprint and pins, so no
+wire moves. `sic_cluster` is **signed off**: a whole sign-off run on its
+route5 database ends in `SIGNOFF PASS` (+5.5 ps setup at SS, +7.6 ps hold
+at FF, 12 SLVT swaps). `sic_hub` passes setup (+1.7 ps, 94 swaps) and hold
+(+8.4 ps), and its run ends in `SIGNOFF OPEN`, with the size limit (62,051
+cells against 54,000) and 15 slews at SS (worst 346.7 ps against 320 ps)
+left open.
 
-The top no longer places its east logic across the hub, but it still does
-not route: the hub blocks every horizontal layer up to M6, and the 12 um
-channel east of it has too few vertical tracks for the hub's east data.
-Global routing left 14,158 overflows, and the detailed router's two rounds
-leave 54,547 violations in the database (run route4, `runs/route4.rst`). The
-next pass should route the hub only up to M5, as the cluster already is,
-and line up the hub's east pins with the east clusters' windows.
-
-The top's sign-off run had reported its bench, equivalence, gate-level, mutant and RTL checks as passing, and slack,
-slews, clocks, SDC, IR drop and routing as failing, with DRC and LVS still
-running at the end of the session. Scan shift passes through all 24 chains
-of the top's final netlist, and flat timing has not been run. What is open
-is listed in `signoff/pending`. The figures come from commit 8171d80 and
-the run records of route3 and route4.
+The top now meets the placed-timing aim (-8.7 ps, with SLVT free in its
+repairs), but it still does not route. The hub blocks every horizontal
+layer up to M6, and the channels around it have too few tracks for the
+hub's data. Global routing left 11,568 congested cells, and the detailed
+router's two rounds left 48,106 violations. A trial with the hub routed
+only up to M5 failed inside the hub, because its SRAM pairs then leave no
+horizontal layer across its north and south ends. The top's sign-off run
+(all checks but DRC, LVS, coverage and mutants, which CI runs) passes
+bench, gate-level simulation, equivalence, RTL, crossings, clocks, SDC,
+power, grid and placement. Slack (-273.3 ps setup, -8.2 ps hold), slews
+and routing fail on the unfinished routing, and the drop on VSS is 3.02%
+against 2.4% (`runs/route5.rst`). Flat timing of both levels reads -422.3 ps at SS and
+-6.7 ps at FF, on paths through the same routing. What is open is listed in
+`signoff/pending`. The figures come from the flow of commit 0a9272c and run route5.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route3 |
-| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route3 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster -27.5 ps; hub -36.3 ps; top -720.1 ps on unfinished routing | route3, route4 |
-| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps; hub +8.7 ps; top -51.9 ps on unfinished routing | route3, route4 |
+| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
+| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +5.5 ps; hub +1.7 ps; top -273.3 ps on unfinished routing (placed -8.7 ps) | route5 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps; hub +8.4 ps; top -8.2 ps on unfinished routing | route5 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
-| Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | hub over (64,960 placed, buffers aside) | route2 |
-| Utilization | cluster 54%, hub 46% | 56.2%, 50% with macros and taps after routing | route2 |
+| Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
+| Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
-| SLVT share | at most 32% at every level | 0% (SLVT not used) | route2 |
+| SLVT share | at most 32% at every level | cluster 12 cells, hub 94 (ECO swaps), top 146 of 24,934 after placement (0.6%) | route5 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition | cluster 0.37%, hub 0.33% | route2 |
-| DRC, LVS | no class beyond a stock block's | cluster and hub pass; top 54,547 router violations | route2, route4 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.37%, hub 0.46%; top VSS 3.02%, VDD within | route5 |
+| DRC, LVS | no class beyond a stock block's | cluster and hub pass; top not run (35,685 router markers) | route5 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
 
@@ -104,15 +104,16 @@ the sign-off command on the top with the checks lock, design, bench,
 coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top. A run in a fresh clone of commit
-8171d80, with an empty `HOME`, passed in about 20 minutes on 15 cores,
-beside other runs.
+726d777, with an empty `HOME`, passed in about 10 minutes on 15 cores,
+beside a routing run.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
 (`make xcheck-fault` shows it failing on a broken copy). `make
-place-cluster`, `cts-cluster`, `route-cluster` and `final-cluster` (GDS and
-picture) build the cluster stage by stage, and the same targets exist for
-`-hub` and `-top`. `make abstract-cluster` and `make abstract-hub` write
+place-cluster`, `cts-cluster`, `route-cluster`, `eco-cluster` (the
+threshold ECO) and `final-cluster` (GDS and picture) build the cluster
+stage by stage, and the same targets exist for `-hub` (and, but for the
+ECO, for `-top`). `make abstract-cluster` and `make abstract-hub` write
 the partitions' LEF and Liberty views from the routed database, one
 session a corner. `make scan-sim-sic_cluster`, `scan-sim-sic_hub` and
 `scan-sim-top` simulate shift through every chain on the final netlists.
