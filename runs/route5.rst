@@ -5,7 +5,9 @@ This run started from commit bacda36 on an empty build folder, so every
 level was built again from synthesis. The partitions came back to their
 route3 figures (cluster -26.5 ps, as in the ECO session of run route4), so
 the flow repeats. The new part is an ECO stage between routing and the
-final stage.
+final stage. After placement and repair the cluster read -5.2 ps at SS,
+the hub -14.7 ps and the top -8.7 ps (below), so every level now lies
+within the -50 ps aim after placement.
 
 Threshold ECO
 -------------
