@@ -282,3 +282,14 @@ With the three levels' sign-off netlists and parasitics:
 
 The misses run through the top's unfinished routing, so they say more
 about the router than about the partitions' budgets.
+
+Scan shift
+----------
+
+Shift through every chain passes on the final netlists of run route5:
+``make scan-sim-sic_cluster`` and ``scan-sim-sic_hub`` (4 chains each), and
+``make scan-sim-top`` with the partitions' netlists as models::
+
+   coverage: 5771 scan flops in sic_top, 5771 in its chains
+   24 chains, 0 failed, 1951 shift cycles
+   scan shift: PASS
