@@ -644,13 +644,13 @@ cells and no M1 to M7 routing, with a 2 um halo.
    north: APB, clk, pclk
    +-----------------------------------------------------------+
    |              APB regs, sequencer    (routing band)        |
-   |  u_cluster0 |  . . . .            +-------+ u_cluster2 |e |
-   |  NW, R0     | keep-out            | u_hub | NE, MY     |g |
-   |             |  (+2 um)            |       |            |r | east:
-   |-------------+---------------------|       |------------|e | priors,
-   | ingress  |  u_cluster1            |       | u_cluster3 |s | LLRs
-   | pocket   |  SW, MX                +-------+ SE, R180   |s |
-   |                                     (routing band)        |
+   |  u_cluster0 |  . . . .            +-------+ u_cluster2 |s |
+   |  NW, R0     | keep-out            | u_hub | NE, MY     |l |
+   |             |  (+2 um)            |       |            |i | east:
+   |-------------+---------------------|       |------------|c | priors,
+   | ingress  |  u_cluster1            |       | u_cluster3 |e | LLRs
+   | pocket   |  SW, MX                +--eg_--+ SE, R180   |s |
+   |                                   egress packer          |
    +-----------------------------------------------------------+
    west: ingress
 
@@ -665,14 +665,21 @@ cells and no M1 to M7 routing, with a 2 um halo.
 - The hub stands between the keep-out and the east clusters, with its
   priors SRAM pair at one end, its warm-start pair at the other and the
   soft-map datapath between its west and east pin edges. It stops about
-  20 um short of the north and south edges, and those two bands carry every
+  64 um short of the north and south edges, and those two bands carry every
   east-west top route (the shared ``wr_`` bus, ``cmd_``, ``cfg_``, the
-  clock) with their repeaters.
-- Channels between partitions are at most 12 um wide. Stations sit in the
-  channel beside each cluster's pin window, the APB register file and the
-  sequencer above the keep-out near the north pins, and the egress packer
-  and the ``prior_`` and ``llr_`` slices in a strip about 16 um wide along
-  the east edge.
+  clock) with their repeaters. A net with pins on both sides of the hub, or
+  on both sides of the keep-out within its height, is driven across by a
+  buffer in the nearer band or gap.
+- The hub's ``eg_`` tap leaves on its south edge, on M5 under the south
+  SRAM pair and on M3 and M5 east of it, and the egress packer stands in the
+  band below the hub. The ``llr_`` pins sit on the east edge below the hub's
+  south edge, and the ``prior_`` and ``llr_`` slices in a strip about 16 um
+  wide along the east edge.
+- Channels between partitions are at most 12 um wide. The stations of
+  ``u_cluster1`` to ``u_cluster3`` sit in the channel between the cluster's
+  pin window and the hub's, and those of ``u_cluster0`` between
+  ``u_cluster0`` and the keep-out. The APB register file and the sequencer
+  sit above the keep-out near the north pins.
 
 Inside a partition, M1 to M4 are blocked over an SRAM and M5 runs north to
 south, so no route crosses an SRAM from west to east. An SRAM in the middle

@@ -13,7 +13,7 @@ set chain_target {
 set orientation_target {u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180 u_hub R0}
 set pin_side_target {
   sic_cluster {E {*}}
-  sic_hub {W {up0_* dn0_* up1_* dn1_*} E {up2_* dn2_* up3_* dn3_* eg_* prior_*}}
+  sic_hub {W {up0_* dn0_* up1_* dn1_*} E {up2_* dn2_* up3_* dn3_* prior_*} S {eg_*}}
   sic_top {W {in_*} E {prior_* llr_*} N {psel penable pwrite paddr* pwdata* prdata* pready pslverr clk pclk}}
 }
 

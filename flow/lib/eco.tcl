@@ -13,7 +13,7 @@ file mkdir $work
 # Step 1: netlist and parasitics. Step 2: the swaps, chosen in sta.
 exec openroad -exit -no_init -threads 1 flow/lib/eco_extract.tcl > $work/extract.log 2>@1
 exec sta -no_splash -exit flow/lib/eco_vt.tcl > $work/vt.log 2>@1
-puts [exec grep -E {^(before|after|pass|hold round)} $work/vt.log]
+puts [exec grep -E {^(before|after|pass|slew|hold round)} $work/vt.log]
 
 # Step 3: the swaps on the routed database.
 # read_db keeps only the libraries stored in the database, so the SLVT LEF is

@@ -65,3 +65,48 @@ proc group_height {patterns layers} {
   }
   return [expr {$count / $per_um + 1.0}]
 }
+
+# Places ports in the given order along the south edge, from west to east over
+# every second track of the given segments, each {layer x_start x_end}.
+proc place_pin_row {patterns segments} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr {double([[$block getDieArea] yMin]) / $dbu}]
+
+  set ports {}
+  foreach pattern $patterns {
+    set names {}
+    foreach port [get_ports $pattern] {
+      lappend names [get_property $port name]
+    }
+    foreach name [lsort -dictionary $names] {
+      if {$name ni $ports} { lappend ports $name }
+    }
+  }
+
+  set slots {}
+  foreach segment $segments {
+    lassign $segment layer x_start x_end
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set index 0
+    foreach x [[$block findTrackGrid $tech_layer] getGridX] {
+      set x_um [expr {double($x) / $dbu}]
+      if {$x_um < $x_start || $x_um > $x_end} continue
+      if {[incr index] % 2} {
+        lappend slots [list $x_um $layer]
+      }
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  if {[llength $slots] < [llength $ports]} {
+    error "[llength $ports] pins of $patterns do not fit on the south edge, [llength $slots] slots"
+  }
+
+  foreach port $ports slot [lrange $slots 0 [expr {[llength $ports] - 1}]] {
+    lassign $slot x layer
+    set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] \
+      -pin_size [list [expr {double($width) / $dbu}] 0.3] -force_to_die_boundary
+  }
+  return [llength $slots]
+}

@@ -82,10 +82,21 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 set middle [expr {$die_height / 2.0}]
 set layers {M4 M6}
 
+# The east exchange groups keep the places that they had with the egress tap
+# between them, in line with the east clusters' windows.
 set tap_height [group_height {eg_* prior_*} $layers]
-set y [place_pin_group {prior_* eg_*} east [expr {$middle - $tap_height / 2.0}] $layers]
-place_pin_group {up2_* dn2_*} east [expr {$y + 1.0}] $layers
+place_pin_group {prior_*} east [expr {$middle - $tap_height / 2.0}] $layers
+place_pin_group {up2_* dn2_*} east [expr {$middle + $tap_height / 2.0 + 1.0}] $layers
 place_pin_group {up3_* dn3_*} east [expr {$middle - $tap_height / 2.0 - 1.0 - [group_height {up3_* dn3_*} $layers]}] $layers
+
+# The egress tap leaves on the south edge toward the egress below the hub:
+# on M5 under the south SRAM pair, where M5 is almost free, and on M3 and M5
+# east of it.
+set pair_x1 [expr {$west_x + 1.0}]
+set pair_x2 [expr {$east_x + $sram_width - 1.0}]
+set strip_x1 [expr {$east_x + $sram_width + $sram_halo + 1.0}]
+set strip_x2 [expr {$margin_x + $core_width - 1.0}]
+place_pin_row {eg_*} [list [list M5 $pair_x1 $pair_x2] [list M3 $strip_x1 $strip_x2] [list M5 $strip_x1 $strip_x2]]
 
 set y [place_pin_group clk west [expr {$middle - 0.5}] M4]
 set y [place_pin_group {up0_* dn0_*} west [expr {$y + 1.0}] $layers]

@@ -147,7 +147,7 @@ set hub_middle [expr {$hub_x + $hub_width / 2.0}]
 set_io_pin_constraint -region left:[expr {$margin + 2}]-$pocket_top -pin_names {in_valid in_ready in_data*}
 set_io_pin_constraint -region right:[expr {$die_height / 2.0}]-[expr {$die_height - 5}] \
   -pin_names {prior_valid prior_ready prior_data*}
-set_io_pin_constraint -region right:5-[expr {$die_height / 2.0}] -pin_names {llr_valid llr_ready llr_data*}
+set_io_pin_constraint -region right:5-[expr {$hub_y - 2}] -pin_names {llr_valid llr_ready llr_data*}
 set_io_pin_constraint -region top:[lindex $keepout 0]-[lindex $keepout 2] \
   -pin_names {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
 set_io_pin_constraint -region top:[expr {$hub_middle - 5}]-[expr {$hub_middle + 5}] -pin_names {clk rst_n}

@@ -42,8 +42,40 @@ set strip_x [list [$east_cluster_box xMax] [$core xMax]]
 # overflows over the east clusters against 1,636 without, run route6
 # global-route trials).
 set east_start [dict create \
-  u_egress $channel_x u_prior_hub_slice $channel_x \
+  u_prior_hub_slice $channel_x \
   u_llr_slice $strip_x u_prior_slice $strip_x]
+
+# The egress stands in the band below the hub, under the hub's eg_ pins. Its
+# cells start at random sites in that box, and any that the placer pulls out
+# are clamped back to its edge. Boxes in the channels for the exchange
+# stations of u_cluster1 to u_cluster3 moved the vertical overflow from the
+# east channel to the west one and raised the total (run route7, trial B).
+set boxes [dict create u_egress [list [expr {[$hub_box xMin] + $halo}] [expr {[$core yMin] + $halo}] \
+  [expr {[$hub_box xMax] - $halo}] [expr {[$hub_box yMin] - $halo}]]]
+
+proc top_module {inst} {
+  set path [split [string map {\\ ""} [$inst getName]] /]
+  if {[llength $path] < 2} {
+    return ""
+  }
+  return [regsub {\..*$} [lindex $path 0] ""]
+}
+
+proc into_box {inst random} {
+  global boxes
+  lassign [dict get $boxes [top_module $inst]] x1 y1 x2 y2
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if {$random} {
+    set x [expr {$x1 + int(rand() * max(0, $x2 - $x1 - [$master getWidth]))}]
+    set y [expr {$y1 + int(rand() * max(0, $y2 - $y1 - [$master getHeight]))}]
+  } else {
+    set x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
+    set y [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
+  }
+  $inst setLocation $x $y
+}
+
 set band_cells {}
 foreach inst [$block getInsts] {
   if {[lindex [split [$inst getName] /] 0] eq "u_wr_east_station"} {
@@ -120,7 +152,14 @@ foreach inst [$block getInsts] {
     incr started
   }
 }
-puts "east cells started in their columns: $started"
+set boxed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $boxes [top_module $inst]]} {
+    into_box $inst 1
+    incr boxed
+  }
+}
+puts "east cells started in their columns: $started, cells started in their boxes: $boxed"
 global_placement -density [setting PLACE_DENSITY] -routability_driven -timing_driven -skip_initial_place
 
 # The main placement still spreads part of the east logic over the west of
@@ -135,6 +174,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "east cells started again in their columns after placement: $astray"
+set astray 0
+foreach inst [$block getInsts] {
+  set module [top_module $inst]
+  if {[dict exists $boxes $module]} {
+    lassign [dict get $boxes $module] x1 y1 x2 y2
+    lassign [$inst getLocation] x y
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+      into_box $inst 0
+      incr astray
+    }
+  }
+}
+puts "cells moved back into their boxes after placement: $astray"
 foreach inst $band_cells {
   $inst setPlacementStatus PLACED
 }
@@ -143,24 +195,64 @@ foreach inst $band_cells {
 # Three chains on clk and one on pclk, so no chain mixes clocks.
 scan_stitch_chains {clk {0 1 2} pclk {3}} $build/scan_chains.txt
 
-# HUB CROSSINGS
+# CROSSINGS
 # The global router keeps a net inside the box of its pins, so a net with
 # pins on both sides of the hub at mid-height was routed over it, where no
 # horizontal track is free (40 nets, 5,163 overflows in run route6's
 # placement trial). Such a net gets a buffer in the band above or below the
 # hub, whichever is nearer its pins, which drives the loads on the far side.
-# Clock nets are left to the tree, and nets to a port on the far side to the
-# port's own buffer.
-proc buffer_hub_crossings {} {
-  global block dbu core hub_box hub_middle halo
+# The keep-out gets the same treatment for nets that lie within its height,
+# with the buffer in the gap below it or the space above it. Clock nets are
+# left to the tree, and nets to a port on the far side to the port's own
+# buffer.
+#
+# The placer leaves cells over both, and the legalizer then puts them in the
+# channel on one side. Long-wire repeaters from the timing-driven placement
+# ended up so at both sides of the hub, and their nets, which were not seen as
+# crossings, made most of the overflow over it in run route6's trial E2. So
+# the crossings are looked for on legal placements only.
+set keepout_box ""
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] getDX] > 50 * $dbu} {
+    set keepout_box [$blockage getBBox]
+  }
+}
+if {$keepout_box eq ""} {
+  error "no keep-out blockage in the floorplan"
+}
+set pocket_cluster_box [[$block findInst u_cluster1] getBBox]
+set hub_inst [$block findInst u_hub]
+
+# Each obstacle: its box, whether only nets within its height count, and the
+# detour below and above it.
+set obstacles [list \
+  [dict create name hub box $hub_box within 0 x $hub_middle \
+     below [expr {([$core yMin] + [$hub_box yMin] - $halo) / 2}] \
+     above [expr {([$hub_box yMax] + $halo + [$core yMax]) / 2}]] \
+  [dict create name keep-out box $keepout_box within 1 \
+     x [expr {([$keepout_box xMin] + [$keepout_box xMax]) / 2}] \
+     below [expr {([$pocket_cluster_box yMax] + [$keepout_box yMin]) / 2}] \
+     above [expr {([$keepout_box yMax] + [$core yMax]) / 2}]]]
+
+proc crossing_side {x box} {
+  if {$x < [$box xMin]} {
+    return west
+  } elseif {$x > [$box xMax]} {
+    return east
+  }
+  return ""
+}
+
+proc buffer_crossings {obstacle} {
+  global block dbu hub_inst
+  set box [dict get $obstacle box]
   set inserted 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set skip 0
     set driver_side ""
     set sides [dict create west {} east {}]
-    set y_sum 0.0
-    set pins 0
+    set ys [dict create west {} east {}]
     foreach iterm [$net getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] eq "CLOCK" || [string equal -nocase [$mterm getName] clk]} {
@@ -171,42 +263,54 @@ proc buffer_hub_crossings {} {
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
       }
-      set side [expr {$x < [$hub_box xMin] ? "west" : ($x > [$hub_box xMax] ? "east" : "")}]
+      # The hub's own pins count on the edge that they stand on.
+      if {[$iterm getInst] eq $hub_inst && [dict get $obstacle name] eq "hub"} {
+        set x [expr {$x - [$box xMin] < $dbu ? [$box xMin] - 1 : ([$box xMax] - $x < $dbu ? [$box xMax] + 1 : $x)}]
+      }
+      set side [crossing_side $x $box]
       if {[$iterm isOutputSignal]} {
         set driver_side $side
+        set driver_y $y
       } elseif {$side ne ""} {
         dict lappend sides $side [$iterm getName]
+        dict lappend ys $side $y
       }
-      set y_sum [expr {$y_sum + $y}]
-      incr pins
     }
     foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set side [expr {[$box xMin] < [$hub_box xMin] ? "west" : ([$box xMax] > [$hub_box xMax] ? "east" : "")}]
+      set pin_box [$bterm getBBox]
       if {[$bterm getName] in {clk pclk}} {
         set skip 1
       } elseif {[$bterm getIoType] eq "INPUT"} {
-        set driver_side $side
-      } elseif {$side ne ""} {
-        dict lappend sides $side port
+        set driver_side [crossing_side [$pin_box xMin] $box]
+        set driver_y [$pin_box yMin]
+      } else {
+        set side [crossing_side [$pin_box xMin] $box]
+        if {$side ne ""} {
+          dict lappend sides $side port
+          dict lappend ys $side [$pin_box yMin]
+        }
       }
-      set y_sum [expr {$y_sum + [$box yMin]}]
-      incr pins
     }
     if {$skip || $driver_side eq ""} continue
     set far [expr {$driver_side eq "west" ? "east" : "west"}]
     set loads [dict get $sides $far]
     if {![llength $loads] || "port" in $loads} continue
 
-    if {$y_sum / $pins < ([$core yMin] + [$core yMax]) / 2} {
-      set y [expr {([$core yMin] + [$hub_box yMin] - $halo) / 2}]
+    set pin_ys [concat $driver_y [dict get $ys $far]]
+    set y_low [tcl::mathfunc::min {*}$pin_ys]
+    set y_high [tcl::mathfunc::max {*}$pin_ys]
+    if {[dict get $obstacle within] && ($y_low < [$box yMin] || $y_high > [$box yMax])} continue
+
+    set y_mean [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0}]
+    if {$y_mean < ([$box yMin] + [$box yMax]) / 2.0} {
+      set y [dict get $obstacle below]
     } else {
-      set y [expr {([$hub_box yMax] + $halo + [$core yMax]) / 2}]
+      set y [dict get $obstacle above]
     }
     set load_pins [lmap load $loads {get_pins $load}]
     insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_L \
-      -location [list [expr {double($hub_middle) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hub_crossing_$::crossings -net_name hub_crossing_net_$::crossings
+      -location [list [expr {double([dict get $obstacle x]) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name crossing_$::crossings -net_name crossing_net_$::crossings
     incr ::crossings
     incr inserted
   }
@@ -214,18 +318,37 @@ proc buffer_hub_crossings {} {
 }
 set crossings 0
 
+proc buffer_all_crossings {round} {
+  global obstacles
+  foreach obstacle $obstacles {
+    puts "$round: [dict get $obstacle name] crossings buffered: [buffer_crossings $obstacle]"
+  }
+}
+
 # REPAIR
 # The resizer leaves a net under case analysis alone, so scan_en is freed
 # while repair_design builds its buffer tree to the SE pins. The crossings
 # are buffered after that, because a band buffer placed ahead of it on the
-# scan enable was left driving 3,741 pins (run route6), and before the
-# timing repair, which then sees their detours.
+# scan enable was left driving 3,741 pins (run route6). The detour to a
+# crossing buffer broke the slew limit on 20 nets (up to 523 ps in run
+# route7's trial), so repair_design runs again after each round, and its
+# repeaters can make new crossings. The timing repair then sees the detours.
+detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-puts "hub crossings buffered: [buffer_hub_crossings]"
+detailed_placement -max_displacement {1000 200}
+for {set round 1} {$round <= 3} {incr round} {
+  set before $crossings
+  buffer_all_crossings "round $round"
+  if {$crossings == $before} break
+  repair_design
+  detailed_placement -max_displacement {1000 200}
+}
 repair_timing -setup -skip_pin_swap
+detailed_placement -max_displacement {1000 200}
+buffer_all_crossings "after repair_timing"
 
 # LEGALIZATION
 # The egress registers crowd the east channel, and with the default reach one
