@@ -241,7 +241,7 @@ hub. Nets that cross the hub get a repeater in a band, and the stations of
 ``u_cluster0`` stand in the gap below the keep-out. No outline, layer
 assignment, clock or function changes. The review worked the change
 through from the abstracts, the technology LEF and the route5 layouts. It
-is not yet built.
+was built in run route7.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +262,9 @@ is not yet built.
        peak cut from 611 to 714 wires against about 558 adjusted tracks.
      - The plan states the east pin positions: ``up3``/``dn3`` and
        ``up2``/``dn2`` stay at hub-local y 75 to 102 and 140 to 167.
-     - Hub floorplan check, then the top's global route with no overflow
-       (not run)
+     - Hub pins in run route7: ``up3``/``dn3`` at 75.4 to 101.9 um,
+       ``up2``/``dn2`` at 141.2 to 167.7 um. The top's global route still
+       overflows (run route7)
    * - F2
      - serious
      - The hub's east logic strip (42.4 um, about 1,440 adjusted vertical
@@ -272,21 +273,23 @@ is not yet built.
      - About half of the ``eg_`` pins go under the south SRAM pair on M5
        (hub-local x 46 to 80), where M5 is almost unused. The strip entry
        then carries about 1,210 wires (84%).
-     - Hub global route with no overflow (not run)
+     - The hub routed with no violation (run route7)
    * - F3
      - minor
      - The hub's abstract leaves its bottom 2.1 um open, and the top ran 90
        nets there in run route5. The new pins' wiring fills that strip.
      - The regenerated abstract is checked to block the strip outside the
        pin shapes. The 90 nets move into the band, which has room.
-     - Top global route (not run)
+     - The route7 abstract blocks M1 to M6 from the hub's south edge up,
+       outside the pin shapes
    * - F4
      - minor
      - The floorplan check expects ``eg_`` on the hub's east edge, the pin
        placement procedure handles only the east and west edges, and the
        specification places the egress in the east strip.
      - All three are updated with the change.
-     - CI floorplan check (not run)
+     - Floorplan check: passes on the route7 hub, fails on the route6 hub
+       with 577 pins off their edge
 
 Checked and found sound in the same review: 870 to 970 free pin slots for
 577 pins on M3 and M5 east of the SRAM pair, the band at about 29% of its

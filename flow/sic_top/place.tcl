@@ -162,13 +162,17 @@ foreach inst [$block getInsts] {
 puts "east cells started in their columns: $started, cells started in their boxes: $boxed"
 global_placement -density [setting PLACE_DENSITY] -routability_driven -timing_driven -skip_initial_place
 
-# The main placement still spreads part of the east logic over the west of
-# the die (1,631 cells in run route5, whose egress nets made 5,670 of the
-# global-route overflows over the hub). Those cells start again in their
-# columns, which are about a third full, and the legalizer finds them sites.
+# The main placement still spreads part of the east logic west of its column
+# (1,631 cells over the west of the die in run route5, whose egress nets made
+# 5,670 of the global-route overflows over the hub). In run route7 a third of
+# u_llr_slice ended up in the east channel, 105 um from the rest across
+# u_cluster3, and the path from llr_ready to its skid registers missed by
+# 253 ps after the tree. Cells west of their column start again in it, and the
+# legalizer finds them sites.
 set astray 0
 foreach inst [$block getInsts] {
-  if {[east_module $inst] ne "" && [lindex [$inst getLocation] 0] < [$hub_box xMax]} {
+  set module [east_module $inst]
+  if {$module ne "" && [lindex [$inst getLocation] 0] < [lindex [dict get $east_start $module] 0]} {
     start_in_column $inst
     incr astray
   }

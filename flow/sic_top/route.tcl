@@ -75,10 +75,10 @@ check_placement
 
 # DETAILED ROUTE
 # The kit's technology LEF has no antenna rules, so no diodes are inserted.
-# With the overflow above, the router cannot converge: its first round took
-# 26 minutes and left 88,485 violations (run route4). It stops after its
-# second round, with the violations in its report.
-detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 1 -verbose 1
+# With the overflow above, the router cannot converge. Its first two rounds
+# left 16,674 violations in run route6 and 1,819 in run route7, after 14
+# minutes. It stops after its eighth round, with the violations in its report.
+detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 7 -verbose 1
 
 # REPORT
 write_db $build/6_route.odb
