@@ -675,11 +675,11 @@ cells and no M1 to M7 routing, with a 2 um halo.
   band below the hub. The ``llr_`` pins sit on the east edge below the hub's
   south edge, and the ``prior_`` and ``llr_`` slices in a strip about 16 um
   wide along the east edge.
-- Channels between partitions are at most 12 um wide. The stations of
-  ``u_cluster1`` to ``u_cluster3`` sit in the channel between the cluster's
-  pin window and the hub's, and those of ``u_cluster0`` between
-  ``u_cluster0`` and the keep-out. The APB register file and the sequencer
-  sit above the keep-out near the north pins.
+- Channels between partitions are at most 12 um wide. The exchange
+  stations are placed freely. Those of ``u_cluster1`` to ``u_cluster3`` come
+  to lie in the channel beside the cluster's pin window, and those of
+  ``u_cluster0`` between ``u_cluster0`` and the keep-out. The APB register
+  file and the sequencer sit above the keep-out near the north pins.
 
 Inside a partition, M1 to M4 are blocked over an SRAM and M5 runs north to
 south, so no route crosses an SRAM from west to east. An SRAM in the middle
@@ -767,8 +767,10 @@ to the register tree next to each SRAM.
 
 Each partition's grid ends on its top signal layer with its supply pins
 there. The top joins them from the layer above and runs an M7, M8 and M9
-mesh. IR drop is analysed with feed points on M9 at a 50 um bump pitch. The
-3% static IR budget is shared: 2.4% at the top and 0.6% inside each
+mesh. The bumps reach the partitions through M8 and M9, so their straps are
+1.9 um wide on a 6 um pitch, close to the deck's 2 um width limit. IR
+drop is analysed with feed points on M9 at a 50 um bump pitch. The 3%
+static IR budget is shared: 2.4% at the top and 0.6% inside each
 partition, with 1.5 mW for each SRAM.
 
 Threshold voltages: LVT first (flops and clock buffers), RVT where slack

@@ -280,3 +280,53 @@ with taps and repair buffers, macros excluded.
      - 16,674 router
      - see record
      - ``route6.rst``
+   * - route7
+     - ``sic_hub``
+     - ``eg_`` pins on the south edge, routed, ECO, GDS, sign-off
+     - -4.7 (sign-off), +5.3 (flow)
+     - -34.7 (sign-off)
+     - +10.4
+     - 0
+     - 0 router, deck clean
+     - 8,669
+     - ``route7.rst``
+   * - route7
+     - ``sic_top``
+     - trial A, egress below the hub, crossings on legal placements, global route without tree
+     - -222.2 (placed)
+     - not timed
+     - not timed
+     - 3,096 gcells
+     - not run
+     - see record
+     - ``route7.rst``
+   * - route7
+     - ``sic_top``
+     - trial B, A with the stations held between the pin windows
+     - -226.9 (placed)
+     - not timed
+     - not timed
+     - 3,291 gcells
+     - not run
+     - see record
+     - ``route7.rst``
+   * - route7a
+     - ``sic_top``
+     - on the route7 hub, two router rounds, GDS
+     - -236.8 (placed), -250.7 (tree), -330.7 (final)
+     - -15,197.4 (final)
+     - -43.2 (final)
+     - 3,184 gcells
+     - 1,819 router
+     - see record
+     - ``route7.rst``
+   * - route7b
+     - ``sic_top``
+     - east cells kept in their columns, eight router rounds, GDS, sign-off
+     - -236.4 (placed), -236.1 (tree), -232.5 (final), -191.0 (sign-off, at ``llr_valid``)
+     - -2,229.0 (final)
+     - -26.9 (final)
+     - 3,319 gcells
+     - 729 router
+     - 4,595
+     - ``route7.rst``

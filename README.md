@@ -28,50 +28,43 @@ changed since the freeze.
 Run route5 rebuilt every level from synthesis and added an ECO stage to
 the partitions. On the routed database, cells on the paths that miss setup
 are swapped for their SLVT twins, which share footprint and pins, so no
-wire moves. `sic_cluster` is **signed off**: a whole sign-off run on its
-route5 database ends in `SIGNOFF PASS` (+5.5 ps setup at SS, +7.6 ps hold
-at FF, 12 SLVT swaps). Run route6 added the drivers of slew violations to
-the ECO. `sic_hub` passes setup (+1.7 ps) and hold (+8.4 ps), and its run
-ends in `SIGNOFF OPEN`, with the size limit (62,051 cells against 54,000)
-and 5 slews at SS (worst 322.8 ps against 320 ps, all on one net) left
-open.
+wire moves, and so are the drivers of pins over the slew limit.
+`sic_cluster` is **signed off**: a whole sign-off run on its route5
+database ends in `SIGNOFF PASS` (+5.5 ps setup at SS, +7.6 ps hold at FF,
+12 SLVT swaps). Run route7 rebuilt it from this flow and got the same
+database byte for byte.
 
-The top still does not route. The hub blocks every horizontal layer up to
-M6, the keep-out every layer up to M7, and the 12 um east channel and
-16 um east strip have no room for the egress. In run route6, global
-routing left 13,073 congested cells, and the detailed router's two rounds
-left 16,674 violations (48,106 in run route5), most of them in the east
-channel. A change that moves the hub's egress tap to its south edge and the
-egress into the free band below the hub has been reviewed
-(`doc/design_review.rst`) and tried at global route on the branch
-`egress-below-hub`, where it cleared the east side (runs E1 and E2 in
-`runs/route6.rst`). The exchange wiring of `u_cluster0` round the keep-out
-and the nets across the hub remain. The top's sign-off run (all
-checks but DRC, LVS, coverage and mutants; DRC and LVS were started apart
-and did not end) passes bench, gate-level
-simulation, equivalence, RTL, crossings, clocks, SDC, power, grid and
-placement. Slack (-140.9 ps setup, -12.3 ps hold), slews and routing fail
-on the unfinished routing. The IR check is now fed from the specification's
-50 um bump array, and reads 3.47% against 2.4%. Flat timing of both
-levels reads -140.9 ps at SS and -5.1 ps at FF, on paths through the same
-routing. What is open is listed in `signoff/pending`. The figures come
-from the flow of commit 924924a and run route6, and for the
-cluster from run route5, whose database was not changed.
+Run route7 built the reviewed floorplan change (`doc/design_review.rst`):
+the hub's egress tap leaves on its south edge and the egress stands in the
+band below the hub. `sic_hub` routes clean and its slews are gone, and its
+sign-off run fails only on setup (-4.7 ps at 15 endpoints, against +5.3 ps
+in the flow's own view) with the size limit (62,051 cells against 54,000)
+left open.
+
+The top now nearly routes. Nets that cross the hub or the keep-out are
+found on a legal placement and driven round them by a buffer, and the
+detailed router ends with 729 violations (16,674 in run route6), in the
+channel west of the hub, inside the keep-out and over the hub, where the
+global router had left 4,418 overflows. The top's sign-off run (all checks
+but DRC, LVS, coverage and mutants) fails on the clocks check (one port register 65 ps off the mean arrival) and on the hub's sign-off, with slack (-191.0 ps at `llr_valid`), slews, routing and the VSS drop (2.88% against 2.4%; VDD 1.99%) open. Flat timing of both
+levels reads -135.0 ps at SS and -13.4 ps at FF, with every partition boundary passing. What is open is listed in
+`signoff/pending`. The figures come from run route7 with the flow of
+commit 0ac3ac3 (records in the commit after it), and for the cluster from run route5.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +5.5 ps (route5); hub +1.7 ps; top -140.9 ps on unfinished routing (placed -86.3 ps) | route6 |
-| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps (route5); hub +8.4 ps; top -12.3 ps on unfinished routing | route6 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +5.5 ps (route5); hub -4.7 ps; top -191.0 ps at `llr_valid`, -48.7 ps inside, with 729 router violations | route7 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps (route5); hub +10.4 ps; top -20.4 ps with 729 router violations | route7 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
 | Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
-| SLVT share | at most 32% at every level | cluster 12 cells (route5), hub 100 of 75,008 (ECO swaps), top 320 of 28,966 (1.1%) in the final netlists | route6 |
+| SLVT share | at most 32% at every level | cluster 12 cells (route5), hub 115 of 74,940 (ECO swaps), top 670 of 31,057 (2.2%, fill and taps aside) in the final netlists | route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.37% (route5), hub 0.46%; top 3.47%, fed from the 50 um bump array | route6 |
-| DRC, LVS | no class beyond a stock block's | cluster (route5) and hub pass; top not run to the end (DRC stopped, LVS out of memory, 16,998 router markers) | route6 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.37% (route5), hub 0.37%; top VDD 1.99%, VSS 2.88%, fed from the 50 um bump array | route7 |
+| DRC, LVS | no class beyond a stock block's | cluster (route5) and hub pass; top DRC fails at the router markers, LVS not run (out of memory in route6) | route7 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
 
