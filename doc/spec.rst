@@ -551,7 +551,9 @@ one.
      - 4 ``clk`` cycles
      - ``in_ready``, ``prior_ready``, ``llr_valid`` low from the edge on
        which it asserts until the reset pipe has released and a
-       configuration transfer has arrived (2 to 4 ``pclk`` cycles)
+       configuration transfer has arrived (2 to 4 ``pclk`` cycles),
+       ``prior_ready`` and ``llr_valid`` one ``clk`` cycle after
+       ``in_ready``
      - core domain: every stream, SRAM content, batch and slot state is
        dropped; configuration banks are empty
    * - ``presetn``
@@ -570,7 +572,10 @@ asynchronously from ``rst_n`` itself, so that the partitions are in reset
 from the edge on which ``rst_n`` asserts, and they release two cycles after
 the synchronizer. The stream ports stay closed until the
 last stage has released and the first configuration transfer after the
-reset has arrived. The configuration transfer runs continuously, so the
+reset has arrived. The east ports (``prior_`` and ``llr_``) are opened by a
+registered copy of the enable, which is placed beside the east edge, so
+they open one cycle after ``in_``. The copy is cleared from ``rst_n`` like
+the reset pipe, and its input is still low when ``rst_n`` releases. The configuration transfer runs continuously, so the
 core always gets the APB registers' configuration again after ``rst_n``
 alone.
 

@@ -33,6 +33,7 @@ module sic_top (
   logic core_rst_n;       // to the partitions and the top core logic
   logic ports_enabled;
   logic ports_open;
+  logic east_ports_open;  // ports_open beside the east edge
   logic configured;
 
   sic_reset_sync u_core_reset_sync (
@@ -71,6 +72,17 @@ module sic_top (
   end
 
   assign ports_open = core_sync_rst_n && ports_enabled;
+
+  // The east ports take a registered copy, which is placed beside the east
+  // edge, so they open one cycle after in_ready. It clears from rst_n like the
+  // reset pipe, and its input is still low when rst_n releases.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_ports_open <= 1'b0;
+    end else begin
+      east_ports_open <= ports_open;
+    end
+  end
 
   // INGRESS
   logic         in_slice_ready;
@@ -223,12 +235,12 @@ module sic_top (
   logic [4:0]  bind_damping;
   logic [15:0] bind_modulation;
 
-  assign prior_ready = prior_slice_ready && ports_open;
+  assign prior_ready = prior_slice_ready && east_ports_open;
 
   sic_skid_slice #(.WIDTH(64)) u_prior_slice (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .in_valid  (prior_valid && ports_open),
+    .in_valid  (prior_valid && east_ports_open),
     .in_ready  (prior_slice_ready),
     .in_data   (prior_data),
     .out_valid (beat_valid),
@@ -358,11 +370,11 @@ module sic_top (
     .in_ready  (egress_ready),
     .in_data   ({egress_last, egress_data}),
     .out_valid (llr_slice_valid),
-    .out_ready (llr_ready && ports_open),
+    .out_ready (llr_ready && east_ports_open),
     .out_data  ({llr_last, llr_data})
   );
 
-  assign llr_valid   = llr_slice_valid && ports_open;
+  assign llr_valid   = llr_slice_valid && east_ports_open;
   assign record_taken = llr_valid && llr_ready && llr_last;
 
   // The record count takes the last-beat handshake a cycle late, so that

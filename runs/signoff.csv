@@ -1,18 +1,18 @@
 name,figure,value
 sic_cluster,bench_exchange_round_trip_cycles,9
 sic_cluster,bench_sc_symbol_cycles,48
-sic_cluster,cell_area_um2,5952.15
+sic_cluster,cell_area_um2,5953.85
 sic_cluster,core_area_um2,17865.9
 sic_cluster,die_area_um2,18694.2
 sic_cluster,excepted_endpoints,0
 sic_cluster,exceptions,1
-sic_cluster,hold_slack_ns,0.0076
+sic_cluster,hold_slack_ns,0.007343
 sic_cluster,period_ns,1.017
-sic_cluster,power_mw,34.2797
-sic_cluster,setup_slack_ns,0.005482
+sic_cluster,power_mw,34.2934
+sic_cluster,setup_slack_ns,0.008952
 sic_cluster,synth_cells,41494
 sic_cluster,timed_endpoints,18998
-sic_cluster,wire_length_um,217517
+sic_cluster,wire_length_um,217506
 sic_hub,bench_exchange_round_trip_cycles,9
 sic_hub,bench_sc_symbol_cycles,48
 sic_hub,cell_area_um2,8668.64

@@ -27,9 +27,13 @@ foreach {corner tag} {slow SS fast FF} {
 read_verilog $work/routed.v
 link_design $design
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+# The SDC comes after the parasitics: its port budgets count from the register
+# at the mean clock arrival, and without parasitics another register was taken.
+# Read first, the hub's worst setup path read -30.4 ps where sign-off read
+# -39.0 ps (run route7).
 read_spef -corner slow $work/routed.spef
 read_spef -corner fast $work/routed.spef
+read_sdc constraints/$design.sdc
 
 # Every driver of a net with loads must have parasitics. The tree's dummy
 # loads drive no net and are left out.

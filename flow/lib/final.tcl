@@ -21,6 +21,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+# Again after the parasitics, so that the port budgets count from the register
+# that sign-off takes.
+read_sdc constraints/$design.sdc
 
 # REPORT
 stage_report 6_final [list \

@@ -41,9 +41,12 @@ set strip_x [list [$east_cluster_box xMax] [$core xMax]]
 # well, they crowded it and the clusters beside it (3,817 horizontal
 # overflows over the east clusters against 1,636 without, run route6
 # global-route trials).
+# The east copy of the port enable is a top-level register, named by its
+# signal. Left free it stood in the channel west of the hub (trial of run
+# route8), 265 um from llr_valid.
 set east_start [dict create \
   u_prior_hub_slice $channel_x \
-  u_llr_slice $strip_x u_prior_slice $strip_x]
+  u_llr_slice $strip_x u_prior_slice $strip_x east_ports_open $strip_x]
 
 # The egress stands in the band below the hub, under the hub's eg_ pins. Its
 # cells start at random sites in that box, and any that the placer pulls out
@@ -127,6 +130,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 proc east_module {inst} {
   global east_start
   set path [split [$inst getName] /]
+  if {[string match {east_ports_open$*} [lindex $path 0]]} {
+    return east_ports_open
+  }
   if {[llength $path] < 2 || ![dict exists $east_start [lindex $path 0]]} {
     return ""
   }
@@ -191,6 +197,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved back into their boxes after placement: $astray"
+
+# PORT BUFFERS
+# The port buffers stayed where the initial placement had put them, beside
+# logic that was later moved into its column. The LLR output buffers stood in
+# the channel west of u_cluster3, 125 to 160 um from their pins, and the LLR
+# outputs missed by up to 156 ps (run route7b). Each starts again at its pin.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "port buffers started again at their pins: $moved"
 foreach inst $band_cells {
   $inst setPlacementStatus PLACED
 }
