@@ -574,8 +574,8 @@ the synchronizer. The stream ports stay closed until the
 last stage has released and the first configuration transfer after the
 reset has arrived. The east ports (``prior_`` and ``llr_``) are opened by a
 registered copy of the enable, which is placed beside the east edge, so
-they open one cycle after ``in_``. The copy is cleared from ``rst_n`` like
-the reset pipe, and its input is still low when ``rst_n`` releases. The configuration transfer runs continuously, so the
+they open one cycle after ``in_``. The copy is cleared asynchronously by the
+synchronizer's output, so the east ports close on the same edge. The configuration transfer runs continuously, so the
 core always gets the APB registers' configuration again after ``rst_n``
 alone.
 

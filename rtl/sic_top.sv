@@ -74,10 +74,10 @@ module sic_top (
   assign ports_open = core_sync_rst_n && ports_enabled;
 
   // The east ports take a registered copy, which is placed beside the east
-  // edge, so they open one cycle after in_ready. It clears from rst_n like the
-  // reset pipe, and its input is still low when rst_n releases.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // edge, so they open one cycle after in_ready. It clears from the
+  // synchronizer's output, which asserts together with rst_n.
+  always_ff @(posedge clk or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
       east_ports_open <= 1'b0;
     end else begin
       east_ports_open <= ports_open;

@@ -63,8 +63,8 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["core_rst_n", "reset_pipe", "east_ports_open", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_out_n"]
-reason = "core reset, asserted asynchronously and released through its synchronizer, the reset pipe and the east copy of the port enable, whose input is low at release"
+to = ["core_rst_n", "reset_pipe", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_out_n"]
+reason = "core reset, asserted asynchronously and released through its synchronizer and the reset pipe"
 
 [[crossing]]
 scheme = "qualified"

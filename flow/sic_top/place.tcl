@@ -166,6 +166,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "east cells started in their columns: $started, cells started in their boxes: $boxed"
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
 global_placement -density [setting PLACE_DENSITY] -routability_driven -timing_driven -skip_initial_place
 
 # The main placement still spreads part of the east logic west of its column
@@ -221,6 +225,24 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "port buffers started again at their pins: $moved"
+
+# STALE REPEATERS
+# The timing-driven placement buffers long wires for the places that it
+# found, and the moves above leave those repeaters behind. The east port
+# enable, started in the east strip, still drove a repeater in the channel
+# west of the hub and back, and llr_valid missed by 716 ps (run route8a). The
+# placement's buffers are removed, and repair_design buffers the nets again
+# after the crossings.
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend repeaters [$inst getName]
+  }
+}
+puts "repeaters of the timing-driven placement removed: [llength $repeaters]"
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
 foreach inst $band_cells {
   $inst setPlacementStatus PLACED
 }
@@ -367,22 +389,63 @@ proc buffer_all_crossings {round} {
 # crossing buffer broke the slew limit on 20 nets (up to 523 ps in run
 # route7's trial), so repair_design runs again after each round, and its
 # repeaters can make new crossings. The timing repair then sees the detours.
+# Without a wire length limit the resizer left long nets unbuffered. The
+# 686 um net from the end of scan chain 0 to scan_out[0] reached the port
+# with a slew of 3.1 ns and missed by 211 ps (run route8b). A BUFx4f gave
+# 760 ps at the end of 330 um, and slew grows with the square of length, so
+# 200 um keeps a net near 280 ps.
+set wire_limit 200
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $wire_limit
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {1000 200}
 for {set round 1} {$round <= 3} {incr round} {
   set before $crossings
   buffer_all_crossings "round $round"
   if {$crossings == $before} break
-  repair_design
+  repair_design -max_wire_length $wire_limit
   detailed_placement -max_displacement {1000 200}
 }
 repair_timing -setup -skip_pin_swap
 detailed_placement -max_displacement {1000 200}
 buffer_all_crossings "after repair_timing"
+
+# SLEWS THAT THE RESIZER LEAVES
+# repair_design left a few long nets over the slew limit, among them the
+# 330 um from a crossing buffer above the hub to the east copy of the port
+# enable (760 ps, run route8b). Each such load gets a buffer halfway between
+# it and its driver, which the legalizer then moves to the nearest free site.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+estimate_parasitics -placement
+set halfway 0
+foreach name [slew_violators] {
+  set load [$block findITerm $name]
+  set net [get_nets -of_objects [get_pins $name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$load eq "NULL" || ![llength $driver]} {
+    continue
+  }
+  lassign [[$load getInst] getLocation] load_x load_y
+  lassign [[[$block findITerm [get_full_name $driver]] getInst] getLocation] driver_x driver_y
+  insert_buffer -net [get_full_name $net] -load_pins [get_pins $name] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+    -buffer_name halfway_$halfway -net_name halfway_net_$halfway
+  incr halfway
+}
+puts "slew violators given a buffer halfway: $halfway"
 
 # LEGALIZATION
 # The egress registers crowd the east channel, and with the default reach one
