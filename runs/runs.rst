@@ -330,3 +330,43 @@ with taps and repair buffers, macros excluded.
      - 729 router
      - 4,595
      - ``route7.rst``
+   * - route8
+     - ``sic_cluster``
+     - rebuilt at eight threads, ECO reads the SDC after the SPEF, GDS, sign-off
+     - +9.0 (flow and sign-off)
+     - 0
+     - +7.3
+     - 0
+     - 0 router, deck clean
+     - 5,954
+     - ``route8.rst``
+   * - route8
+     - ``sic_hub``
+     - rebuilt at four threads, ECO reads the SDC after the SPEF, GDS, sign-off
+     - +7.2 (flow and sign-off)
+     - 0
+     - +10.6
+     - 0
+     - 0 router, deck clean
+     - 8,667
+     - ``route8.rst``
+   * - route8a
+     - ``sic_top``
+     - east enable copy and port buffers moved, stopped after placement
+     - -715.8 (placed)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - see record
+     - ``route8.rst``
+   * - route8b
+     - ``sic_top``
+     - repeaters of the timing-driven placement removed, eight router rounds, GDS, sign-off
+     - -213.8 (placed), -231.2 (tree), -115.8 (final and sign-off)
+     - -3,528.0 (final)
+     - -27.1 (final and sign-off)
+     - 2,137 gcells
+     - 666 router
+     - 4,575
+     - ``route8.rst``

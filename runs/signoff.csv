@@ -15,15 +15,15 @@ sic_cluster,timed_endpoints,18998
 sic_cluster,wire_length_um,217506
 sic_hub,bench_exchange_round_trip_cycles,9
 sic_hub,bench_sc_symbol_cycles,48
-sic_hub,cell_area_um2,8668.64
+sic_hub,cell_area_um2,8667.14
 sic_hub,core_area_um2,29545.1
 sic_hub,die_area_um2,30604.7
 sic_hub,excepted_endpoints,0
 sic_hub,exceptions,1
-sic_hub,hold_slack_ns,0.0104
+sic_hub,hold_slack_ns,0.010642
 sic_hub,period_ns,1.017
-sic_hub,power_mw,35.92
-sic_hub,setup_slack_ns,-0.00466
+sic_hub,power_mw,35.9238
+sic_hub,setup_slack_ns,0.00715
 sic_hub,synth_cells,65183
 sic_hub,timed_endpoints,25546
-sic_hub,wire_length_um,553139
+sic_hub,wire_length_um,552975

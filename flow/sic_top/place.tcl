@@ -435,7 +435,8 @@ foreach name [slew_violators] {
   set load [$block findITerm $name]
   set net [get_nets -of_objects [get_pins $name]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$load eq "NULL" || ![llength $driver]} {
+  # Drivers over the limit are left to sign-off, as are partition pins.
+  if {$load eq "NULL" || ![$load isInputSignal] || ![llength $driver] || [[[$load getInst] getMaster] isBlock]} {
     continue
   }
   lassign [[$load getInst] getLocation] load_x load_y
@@ -443,6 +444,7 @@ foreach name [slew_violators] {
   insert_buffer -net [get_full_name $net] -load_pins [get_pins $name] -buffer_cell BUFx4f_ASAP7_75t_L \
     -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
     -buffer_name halfway_$halfway -net_name halfway_net_$halfway
+  puts "halfway_$halfway before $name"
   incr halfway
 }
 puts "slew violators given a buffer halfway: $halfway"

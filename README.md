@@ -18,53 +18,64 @@ lanes between them.*
 The design is **not signed off**. RTL freeze is declared at commit 58d5d69
 (the carry-save first soft-map stage), with the partitions' outlines fixed
 in their floorplans and held by a die-area goal in each configuration.
-Three top-level RTL changes followed, each for a report or a failing test:
+Four top-level RTL changes followed, each for a report or a failing test:
 the reset pipe to the partitions asserts asynchronously (43565c8) and is
 cleared from `rst_n` itself (1fa6422, gate-level runs from a random
-start), and the egress reads its records in place with the record count a
-cycle late (dc41293, the top's placed timing). The partitions' RTL has not
-changed since the freeze.
+start), the egress reads its records in place with the record count a
+cycle late (dc41293, the top's placed timing), and the east stream ports
+open from a registered copy of the port enable beside the east edge
+(b9d8c26, `llr_valid` missed by 191 ps at sign-off in run route7b). The
+partitions' RTL has not changed since the freeze.
 
-Run route5 rebuilt every level from synthesis and added an ECO stage to
-the partitions. On the routed database, cells on the paths that miss setup
-are swapped for their SLVT twins, which share footprint and pins, so no
-wire moves, and so are the drivers of pins over the slew limit.
-`sic_cluster` is **signed off**: a whole sign-off run on its route5
-database ends in `SIGNOFF PASS` (+5.5 ps setup at SS, +7.6 ps hold at FF,
-12 SLVT swaps). Run route7 rebuilt it from this flow and got the same
-database byte for byte.
+Run route8 rebuilt both partitions from their floorplans. Their ECO stage
+now reads the SDC after the routed parasitics, so that the port budgets
+count from the register that sign-off takes, and the flow's slack now
+equals sign-off's. `sic_cluster` is **signed off** (`SIGNOFF PASS`,
++9.0 ps setup at SS, +7.3 ps hold at FF). `sic_hub` meets setup (+7.2 ps)
+and hold (+10.6 ps) but fails the electrical check on 31 slews, all loads
+of one 65-pin net, and its size limit (62,051 cells against 54,000) is
+open.
 
-Run route7 built the reviewed floorplan change (`doc/design_review.rst`):
-the hub's egress tap leaves on its south edge and the egress stands in the
-band below the hub. `sic_hub` routes clean and its slews are gone, and its
-sign-off run fails only on setup (-4.7 ps at 15 endpoints, against +5.3 ps
-in the flow's own view) with the size limit (62,051 cells against 54,000)
-left open.
+The top (run route8b) now meets output setup at every port: the port
+buffers start at their pins, the east port enable is placed beside the east
+edge, and the repeaters that the timing-driven placement built for cells it
+then moved are removed. It ends with 666 router violations after eight
+rounds (729 in run route7b), in the channel west of the hub, inside the
+keep-out and over the hub. Its sign-off run (all checks but DRC, LVS,
+coverage and mutants) fails on crossings, because the east enable copy in
+that run was cleared from `rst_n`, with slack (-115.8 ps setup at SS on the
+egress read select, -27.1 ps hold at FF), slews, routing and the VSS drop
+(2.89% against 2.4%) open. The RTL now clears that copy from the
+synchronizer's output, and the placement buffers nets over 200 um and the
+slew violators that the resizer leaves; run route8c, which builds the top
+with both, had not reached sign-off when this status was written. The top's
+DRC and LVS were not run on route8b.
 
-The top now nearly routes. Nets that cross the hub or the keep-out are
-found on a legal placement and driven round them by a buffer, and the
-detailed router ends with 729 violations (16,674 in run route6), in the
-channel west of the hub, inside the keep-out and over the hub, where the
-global router had left 4,418 overflows. The top's sign-off run (all checks
-but DRC, LVS, coverage and mutants) fails on the clocks check (one port register 65 ps off the mean arrival) and on the hub's sign-off, with slack (-191.0 ps at `llr_valid`), slews, routing and the VSS drop (2.88% against 2.4%; VDD 1.99%) open. Flat timing of both
-levels reads -135.0 ps at SS and -13.4 ps at FF, with every partition boundary passing. What is open is listed in
-`signoff/pending`. The figures come from run route7 with the flow of
-commit 0ac3ac3 (records in the commit after it), and for the cluster from run route5.
+Flat timing of both levels on route8b reads -288.4 ps at SS, from the hub's
+`eg_valid` into the egress record enables through a chain of ten repair
+buffers, where the top's own run read no worse than -115.8 ps, and -27.1 ps
+at FF inside the egress.
+
+What is open is listed in `signoff/pending`. The figures come from run
+route8 for the partitions, with the flow of commit 479f14a, and from run
+route8b for the top, whose RTL and placement lie between commits 479f14a
+and b9d8c26: the enable copy cleared from `rst_n`, no wire length limit and
+no halfway buffers.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +5.5 ps (route5); hub -4.7 ps; top -191.0 ps at `llr_valid`, -48.7 ps inside, with 729 router violations | route7 |
-| Hold, FF, extracted | 0 ps or more | cluster +7.6 ps (route5); hub +10.4 ps; top -20.4 ps with 729 router violations | route7 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top -115.8 ps (egress into the LLR slice), every port passing, with 666 router violations | route8, route8b |
+| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top -27.1 ps with 666 router violations | route8, route8b |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
 | Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
-| SLVT share | at most 32% at every level | cluster 12 cells (route5), hub 115 of 74,940 (ECO swaps), top 670 of 31,057 (2.2%, fill and taps aside) in the final netlists | route7 |
+| SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.37% (route5), hub 0.37%; top VDD 1.99%, VSS 2.88%, fed from the 50 um bump array | route7 |
-| DRC, LVS | no class beyond a stock block's | cluster (route5) and hub pass; top DRC fails at the router markers, LVS not run (out of memory in route6) | route7 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99%, VSS 2.89%, fed from the 50 um bump array | route8, route8b |
+| DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails at the router markers (route7b), LVS not run (out of memory in route6) | route8, route7 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
 
