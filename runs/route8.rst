@@ -186,3 +186,7 @@ top's sign-off run (the function checks ran on their own, above), and scan
 shift on the top's route8b netlist. Scan shift passed on both partitions'
 route8 netlists (``make scan-sim-sic_cluster``, ``scan-sim-sic_hub``: 4
 chains each, 0 failed).
+
+.. image:: route8b_sic_top.png
+
+.. image:: route8_sic_hub.png
