@@ -178,12 +178,51 @@ first placement stopped on an unconstrained endpoint
 limit, and a buffer had been put in front of ``u_ingress/_0634_/Y``,
 which cut the net. Only input pins of standard cells now get a buffer. The
 placement then met setup to -9.2 ps with ideal clocks (two endpoints), and
-no slew over the limit remained. Its routing and sign-off had not finished
-when this record was written.
+no slew over the limit remained. After the tree it met setup
+(+7.5 ps) and hold (+6.9 ps) in the flow's view.
 
-Not run: the top's DRC and LVS on route8b, coverage and mutants in the
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Route8b
+     - Route8c
+   * - Global route
+     - 2,137 congested gcells, -283.4 ps
+     - 3,128 congested gcells, -179.1 ps
+   * - Detailed route, rounds 1 to 8
+     - 11,102 to 666
+     - 12,751, 2,173, 1,568, 735, 670, 638, 627, 617
+   * - Final, setup at SS and hold at FF
+     - -115.8 ps, -27.1 ps
+     - -232.2 ps, -50.8 ps
+   * - Slews over 320 ps at SS
+     - 232
+     - 109
+
+The router's 617 violations lie over the hub (333), in the channel west of
+the hub (159), inside the keep-out (107) and in the gap below it (15).
+Sign-off of route8c (every check but drc, lvs, coverage and mutants) ends
+in ``SIGNOFF FAIL`` on clocks, and on crossings only for the pending row
+that route8b had needed::
+
+   fail port_skew/func/SS/clk: 0.081633 ns (at most 0.05085), u_in_slice/out_data[42]$_DFFE_PP_/CLK at 0.3544, mean 0.436; 258 of 526 port registers over
+   fail setup/func/SS: -0.23224 ns (at least 0), u_egress/_20159_/QN to u_llr_slice/out_data[62]$_DFFE_PP_/D; 110 of 14281 endpoints miss, by 6.89 ns in all
+   fail hold/func/FF: -0.050796 ns (at least 0), g_cluster_stations[0].u_cmd_station/out_valid$_SDFF_PN0_/QN to g_exchange_stations[1].u_dn_station/out_data[45]$_DFF_P_/SI; 1471 of 14279 endpoints miss, by 10.93 ns in all
+   fail slew/func/SS: 109 pins over; worst g_exchange_stations[0].u_up_station/_219_/A 0.5622 ns (at most 0.32)
+   fail drop/VSS: 2.885 % (at most 2.4), 20.2 mV at u_cluster2 (459.942, 283.51)
+
+The crossings check passes with the enable copy cleared by the
+synchronizer's output. The port registers of the ingress are now clocked
+about 80 ps before the mean, which route8b had not shown; the cause was not
+looked into. Flat timing on route8c reads -232.2 ps at SS (the same egress
+path, with the hub's outputs at -220.0 ps and the inputs of ``u_cluster2``
+and ``u_cluster3`` at -172.8 and -134.9 ps as boundaries) and -50.8 ps at
+FF, with ``u_cluster3``'s inputs at -9.6 ps.
+
+Not run: the top's DRC and LVS on route8b and route8c, coverage and mutants in the
 top's sign-off run (the function checks ran on their own, above), and scan
-shift on the top's route8b netlist. Scan shift passed on both partitions'
+shift on the top's route8 netlists. Scan shift passed on both partitions'
 route8 netlists (``make scan-sim-sic_cluster``, ``scan-sim-sic_hub``: 4
 chains each, 0 failed).
 

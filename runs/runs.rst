@@ -370,3 +370,13 @@ with taps and repair buffers, macros excluded.
      - 666 router
      - 4,575
      - ``route8.rst``
+   * - route8c
+     - ``sic_top``
+     - enable copy cleared by the synchronizer, 200 um wire limit, halfway buffers, GDS, sign-off
+     - -9.2 (placed), +7.5 (tree), -232.2 (final and sign-off)
+     - -6,889.7 (final)
+     - -50.8 (final and sign-off)
+     - 3,128 gcells
+     - 617 router
+     - see record
+     - ``route8.rst``

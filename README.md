@@ -36,45 +36,43 @@ and hold (+10.6 ps) but fails the electrical check on 31 slews, all loads
 of one 65-pin net, and its size limit (62,051 cells against 54,000) is
 open.
 
-The top (run route8b) now meets output setup at every port: the port
-buffers start at their pins, the east port enable is placed beside the east
-edge, and the repeaters that the timing-driven placement built for cells it
-then moved are removed. It ends with 666 router violations after eight
-rounds (729 in run route7b), in the channel west of the hub, inside the
-keep-out and over the hub. Its sign-off run (all checks but DRC, LVS,
-coverage and mutants) fails on crossings, because the east enable copy in
-that run was cleared from `rst_n`, with slack (-115.8 ps setup at SS on the
-egress read select, -27.1 ps hold at FF), slews, routing and the VSS drop
-(2.89% against 2.4%) open. The RTL now clears that copy from the
-synchronizer's output, and the placement buffers nets over 200 um and the
-slew violators that the resizer leaves; run route8c, which builds the top
-with both, had not reached sign-off when this status was written. The top's
-DRC and LVS were not run on route8b.
+The top now meets output setup at every port: the port buffers start at
+their pins, the east port enable is placed beside the east edge, and the
+repeaters that the timing-driven placement built for cells it then moved
+are removed. Run route8c, built with the committed RTL and flow, ends with
+617 router violations after eight rounds (666 in run route8b, 729 in run
+route7b), over the hub, in the channel west of the hub and inside the
+keep-out. Its sign-off run (all checks but DRC, LVS, coverage and mutants) fails
+on the clocks check (258 of 526 port registers more than 50.85 ps from the
+mean arrival, which run route8b passed), with slack (-232.2 ps setup at SS
+from the egress read select into the LLR slice, -50.8 ps hold at FF at
+scan-in pins of the stations), 109 slews, routing, the VSS drop (2.89%
+against 2.4%) and the hub's own run open. The crossings check, which failed
+in run route8b on the enable copy cleared from `rst_n`, now passes. The
+top's DRC and LVS were not run on route8.
 
-Flat timing of both levels on route8b reads -288.4 ps at SS, from the hub's
-`eg_valid` into the egress record enables through a chain of ten repair
-buffers, where the top's own run read no worse than -115.8 ps, and -27.1 ps
-at FF inside the egress.
+Flat timing of both levels on route8c reads -232.2 ps at SS, on the same
+egress path as the top's own run, and -50.8 ps at FF inside the top's
+stations, with the hub's outputs and the inputs of the east clusters
+failing as boundaries at SS.
 
 What is open is listed in `signoff/pending`. The figures come from run
 route8 for the partitions, with the flow of commit 479f14a, and from run
-route8b for the top, whose RTL and placement lie between commits 479f14a
-and b9d8c26: the enable copy cleared from `rst_n`, no wire length limit and
-no halfway buffers.
+route8c for the top, with the RTL and flow of commit 7ae6ec5.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top -115.8 ps (egress into the LLR slice), every port passing, with 666 router violations | route8, route8b |
-| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top -27.1 ps with 666 router violations | route8, route8b |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top -232.2 ps (egress into the LLR slice), every port passing, with 617 router violations | route8, route8c |
+| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top -50.8 ps with 617 router violations | route8, route8c |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,887 synthesized | route2, place4 |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
 | Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
 | SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99%, VSS 2.89%, fed from the 50 um bump array | route8, route8b |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99% (route8b), VSS 2.89%, fed from the 50 um bump array | route8, route8c |
 | DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails at the router markers (route7b), LVS not run (out of memory in route6) | route8, route7 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
