@@ -228,4 +228,6 @@ chains each, 0 failed).
 
 .. image:: route8b_sic_top.png
 
+.. image:: route8c_sic_top.png
+
 .. image:: route8_sic_hub.png
