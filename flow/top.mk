@@ -17,7 +17,7 @@ TOP_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7_DIR) \
   PARTITION_DIRS="$(abspath $(dir $(CLUSTER_LEF)) $(dir $(HUB_LEF)))"
 
 .DELETE_ON_ERROR:
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top check-top early-top \
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top check-top early-top \
   picture-top bumps-top FORCE
 
 synth-top: $(TOP_BUILD)/1_2_yosys.v
@@ -26,6 +26,7 @@ pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
+eco-top: $(TOP_BUILD)/6_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
 # CONTENT STAMPS
@@ -102,7 +103,11 @@ $(eval $(call top_stage,5_cts,$(TOP_BUILD)/4_place.odb,cts,$(PROJECT_ROOT)/flow/
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 $(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
-$(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_route.odb,final))
+# The ECO stage repairs slews, hold and port-register skew on the routed
+# database with its own extracted parasitics.
+$(eval $(call top_stage,6_eco,$(TOP_BUILD)/6_route.odb,eco,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
+  $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
+$(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_eco.odb,final))
 $(eval $(call gds,sic_top,$(CLUSTER_LEF) $(HUB_LEF),$(dir $(CLUSTER_LEF))6_final.gds $(dir $(HUB_LEF))6_final.gds))
 
 # IR FEED POINTS

@@ -2,13 +2,15 @@ include = ["signoff/sic_top.limits.toml", "signoff/sic_top.bumps.toml"]
 design = "design.json"
 
 [vars]
+# The top's build folder; another run's folder may stand here (-D top=...).
+top = "build/sic_top"
 cluster = "build/sic_cluster"
 hub = "build/sic_hub"
 
 [files]
-synth = "build/sic_top/1_2_yosys.v"
-odb = "build/sic_top/6_final.odb"
-gds = "build/sic_top/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,9 +1,8 @@
 source flow/lib/setup.tcl
 source flow/lib/vt.tcl
 set ::clock_tree_built 1
-# A partition's final stage starts from its ECO stage, the top's from its
-# route. Only the top reads partition views.
-load_stage [expr {[info exists ::env(PARTITION_DIRS)] ? "6_route.odb" : "6_eco.odb"}] {slow fast}
+# Every level's final stage starts from its ECO stage.
+load_stage 6_eco.odb {slow fast}
 set design [current_design]
 
 # HAND-OFF FILES

@@ -20,7 +20,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.864 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack from the rails to M7 passes V6, where pdngen's default cuts stand
+# 34 nm apart against the deck's 45 nm (V6.S.1-2-3: 49,342 markers in run
+# route9c).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays break the V8 spacing rule between these wide straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
