@@ -420,3 +420,23 @@ with taps and repair buffers, macros excluded.
      - 560 router
      - see record
      - ``route9.rst``
+   * - route10r
+     - ``sic_top``
+     - grid's V6 cuts 46 nm apart, rebuilt from the grid, route stage's database to the final stage without the ECO, sign-off without DRC
+     - +12.2 (placed), +0.1 (tree), +11.0 (global route), +28.2 (final)
+     - 0 (final)
+     - -39.2 (tree), -31.6 (global route), -34.7 (final and sign-off)
+     - 2,218 gcells
+     - 416 router
+     - not counted
+     - ``route10.rst``
+   * - route10
+     - ``sic_top``
+     - route10r's routed database through the new ECO stage (tap padding, slew and hold repair, routed again), GDS, full sign-off
+     - -1.6 (final), +5.7 (sign-off)
+     - -1.6 (final)
+     - +6.5 (final and sign-off)
+     - 2,057 gcells (ECO global route)
+     - 390 router
+     - not counted
+     - ``route10.rst``

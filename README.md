@@ -52,42 +52,46 @@ last-beat handshake through a second register beside the counter
 parasitics, because the trunk's branch below the hub detours round it once
 routed.
 
-Run route9c, built with the committed RTL and flow, **meets setup at every
-corner** at sign-off (+6.8 ps at SS, against -232.2 ps in run route8c). Its
-sign-off run (all checks but DRC, LVS, coverage and mutants) is open, every
-miss on the pending list, on hold (-26.8 ps at FF at 119 scan-in pins of
-the egress records), 357 slews at SS on the egress's select nets, port skew
-(54.4 ps against 50.85 ps at `u_in_slice`), routing (565 router
-violations, over the hub, in the channel west of it and inside the
-keep-out), the VSS drop (2.88% against 2.4%) and the hub's own run. The
-crossings check passes. The top's DRC, run alone on route9c, fails on 11 rules, almost all of its
-markers in the grid's M6 to M7 via arrays. LVS was not run.
+Run route10 rebuilt the top from its power grid, whose rails-to-M7 via
+stack now keeps the deck's V6 cut spacing, and took it through a new ECO
+stage that extracts the routed top, pads the tap of early port registers,
+repairs slews and hold and routes the top again. Its full sign-off run
+**meets setup and hold at every corner in both modes** (+5.7 ps setup at
+SS, +6.5 ps hold at FF) and **meets port skew**; bench, coverage, mutants,
+equivalence, crossings, gate-level simulation, the grid and the SDC checks
+pass. It is open on routing (390 router violations, 419 markers in
+sign-off's count, over the hub, in the channel west of it and inside the
+keep-out), 181 slews at SS, the worst on nets that `u_hub` drives from
+`eg_data`, the
+VSS drop (2.88% against 2.4%; the VSS bump array fits 70 bumps on the die
+against VDD's 88), LVS (10 shorts, one of them joining VDD and VSS;
+the nets of the five that its log names are all among the routing
+markers), DRCTEXT and the hub's own run. The top's LVS now runs to
+the end (23 minutes on route9c, 32 on route10).
 
-Flat timing of both levels on route9c reads -34.6 ps at SS, from the
-reset pipe `core_rst_n` into `u_cluster2`, where the top's own run passes
-on the cluster's view, and -26.8 ps at FF inside the egress, as in the
-top's own run, with the partitions' outputs failing hold by up to 20.3 ps
-as boundaries. Scan shift passes through every chain of the route9c
-netlists.
+Flat timing of both levels on route10 reads -26.4 ps at SS at the inputs
+of `u_cluster2`, where the top's own run passes on the cluster's view,
+and -8.1 ps at FF at the outputs of `u_cluster2`. Scan shift passes
+through every chain of the route10 netlists.
 
 What is open is listed in `signoff/pending`. The figures come from run
 route8 for the partitions, with the flow of commit 479f14a (views rewritten
-in run route9), and from run route9c for the top, with the RTL and flow of
-commit 575cbd1.
+in run route9), and from run route10 for the top, with the RTL and flow of
+commit d48f078.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top +6.8 ps (passes at every corner), with 565 router violations | route8, route9c |
-| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top -26.8 ps at 119 scan-in pins of the egress, with 565 router violations | route8, route9c |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top +5.7 ps (passes at every corner), with 390 router violations | route8, route10 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top +6.5 ps (passes at every corner), with 390 router violations | route8, route10 |
 | Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,467 synthesized (route9c) | route2, place4, route9c |
 | Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
 | Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
 | SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99% (route8b), VSS 2.88%, fed from the 50 um bump array | route8, route9c |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99% (route8b), VSS 2.88%, fed from the 50 um bump arrays | route8, route10 |
 | DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails on 11 rules, 49,342 markers of them in the grid's M6 to M7 via arrays (V6.S.1-2-3) and the rest at the router markers; top LVS not run (out of memory in route6) | route8, route9c |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
@@ -137,8 +141,9 @@ bench through the sign-off command, `make xcheck` the four-state run
 (`make xcheck-fault` shows it failing on a broken copy). `make
 place-cluster`, `cts-cluster`, `route-cluster`, `eco-cluster` (the
 threshold ECO) and `final-cluster` (GDS and picture) build the cluster
-stage by stage, and the same targets exist for `-hub` (and, but for the
-ECO, for `-top`). `make abstract-cluster` and `make abstract-hub` write
+stage by stage, and the same targets exist for `-hub` and `-top` (the
+top's ECO stage, `eco-top`, repairs slews, hold and port-register skew on
+the routed top and routes it again). `make abstract-cluster` and `make abstract-hub` write
 the partitions' LEF and Liberty views from the routed database, one
 session a corner. `make scan-sim-sic_cluster`, `scan-sim-sic_hub` and
 `scan-sim-top` simulate shift through every chain on the final netlists.
