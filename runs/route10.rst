@@ -129,7 +129,15 @@ top=build/top10 -j 6``)::
    OPEN  ir           drop/VSS 2.8843 % (at most 2.4), 20.2 mV at u_cluster2
    OPEN  routing      4 of 30 items passed, 419 markers
    OPEN  lvs          6 of 7 items passed: 10 shorts, one chain joining VDD and VSS
-   DRCLINE
+   OPEN  drc          3 of 12 items passed: 9 rules fail on 30 markers in the 403 windows
+                      run (76 minutes), all by the router's markers at the hub's
+                      east edge near (392.6, 138 to 150) um and in the gap below the
+                      keep-out near (256, 198) um; V6.S.1-2-3 has 1 marker, at a
+                      router cut-spacing violation, against 49,342 in run route9c
+   OPEN  levels       sic_hub's own run is open
+   ERROR record       runs/signoff.csv had no row for sic_top
+   SIGNOFF FAIL (slack, clocks and record; open: routing, ir, drc, lvs,
+                 electrical, levels)
 
 Worst slack by mode and corner, from the run's timing tables (ps)::
 
@@ -162,3 +170,27 @@ partitions' sign-off netlists and parasitics)::
 Scan shift (``scripts/scan_shift_sim.py`` on the route10 netlists): 24
 chains, 0 failed, 1,962 shift cycles; 5,804 scan flops in the top, all in
 its chains.
+
+Route10b: a buffer at each slow partition output
+------------------------------------------------
+
+A trial, not in the flow: the ECO stage was run a second time, on
+route10's ECO database, with one step added ahead of the repairs. Each net
+that a partition drives, and whose loads see more than 85% of the 320 ps
+limit at any corner, got a BUFx6f beside the partition's pin (250 nets).
+``repair_design`` then found 335
+slew violations and added 31 buffers, and hold repair added 8. Routed
+again (twelve rounds, 410 violations), and judged by sign-off with
+``--only electrical,slack,clocks,routing``::
+
+   slews over at SS      181 (route10)   ->  13 (route10b), worst 400.2 ps at wire12896/A
+   setup at SS          +5.7 ps          ->  -4.5 ps, llr_ready to u_llr_slice/out_data[61] (2 endpoints)
+   hold at FF           +6.5 ps          ->  +2.1 ps
+   port skew            passes           ->  passes
+   router violations    390              ->  410
+
+The buffers at the hub's outputs mend most of the slews, but this trial
+missed setup at an input port, and it was a second pass on a database
+that had already been through the stage. The step was therefore not put
+into ``flow/sic_top/eco.tcl``; placing such buffers at the placement
+stage, where timing repair sees them, is the next trial.

@@ -66,7 +66,8 @@ keep-out), 181 slews at SS, the worst on nets that `u_hub` drives from
 VSS drop (2.88% against 2.4%; the VSS bump array fits 70 bumps on the die
 against VDD's 88), LVS (10 shorts, one of them joining VDD and VSS;
 the nets of the five that its log names are all among the routing
-markers), DRCTEXT and the hub's own run. The top's LVS now runs to
+markers), DRC (9 rules on 30 markers, all at the
+router's violations; the grid's 49,342 V6 markers are gone) and the hub's own run. The top's LVS now runs to
 the end (23 minutes on route9c, 32 on route10).
 
 Flat timing of both levels on route10 reads -26.4 ps at SS at the inputs
@@ -92,7 +93,7 @@ commit d48f078.
 | SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
 | Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99% (route8b), VSS 2.88%, fed from the 50 um bump arrays | route8, route10 |
-| DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails on 11 rules, 49,342 markers of them in the grid's M6 to M7 via arrays (V6.S.1-2-3) and the rest at the router markers; top LVS not run (out of memory in route6) | route8, route9c |
+| DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails on 9 rules, 30 markers, all at the router's violations; top LVS finds 10 shorts, one of them joining VDD and VSS, and passes opens, ports and wells | route8, route10 |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
 | Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
 
