@@ -181,7 +181,8 @@ limit at any corner, got a BUFx6f beside the partition's pin (250 nets).
 ``repair_design`` then found 335
 slew violations and added 31 buffers, and hold repair added 8. Routed
 again (twelve rounds, 410 violations), and judged by sign-off with
-``--only electrical,slack,clocks,routing``::
+``--only electrical,slack,clocks,routing`` (the routing check was stopped
+before it ended, to free the cores)::
 
    slews over at SS      181 (route10)   ->  13 (route10b), worst 400.2 ps at wire12896/A
    setup at SS          +5.7 ps          ->  -4.5 ps, llr_ready to u_llr_slice/out_data[61] (2 endpoints)

@@ -442,7 +442,7 @@ with taps and repair buffers, macros excluded.
      - ``route10.rst``
    * - route10b
      - ``sic_top``
-     - trial: route10's ECO database through the ECO stage again, with a buffer at each partition output whose loads' slew is over 85% of the limit; sign-off of electrical, slack, clocks and routing
+     - trial: route10's ECO database through the ECO stage again, with a buffer at each partition output whose loads' slew is over 85% of the limit; sign-off of electrical, slack and clocks
      - -8.2 (final), -4.5 (sign-off)
      - -26.0 (final)
      - +2.1 (final and sign-off)
