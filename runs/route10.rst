@@ -167,6 +167,14 @@ partitions' sign-off netlists and parasitics)::
    u_hub in            2.9 ps        u_hub out          5.4 ps
    u_hub out          63.1 ps        u_hub in          56.7 ps
 
+The setup miss at SS, read in a separate ``sta`` session on the same
+netlists and parasitics, runs from the reset register ``core_rst_n`` to
+``u_cluster2/modulation_bank[1][2]``: the reset leaves the last of its
+top-level buffers 513 ps after the register's clock arrives, over a hold
+buffer, an inverter and six other buffers, and the cluster's port buffer
+(a BUFx2 driving 19 fF) then takes 146 ps. The top's own run passes the
+same boundary on the cluster's view; why the two differ was not found.
+
 Scan shift (``scripts/scan_shift_sim.py`` on the route10 netlists): 24
 chains, 0 failed, 1,962 shift cycles; 5,804 scan flops in the top, all in
 its chains.
@@ -178,11 +186,10 @@ A trial, not in the flow: the ECO stage was run a second time, on
 route10's ECO database, with one step added ahead of the repairs. Each net
 that a partition drives, and whose loads see more than 85% of the 320 ps
 limit at any corner, got a BUFx6f beside the partition's pin (250 nets).
-``repair_design`` then found 335
-slew violations and added 31 buffers, and hold repair added 8. Routed
-again (twelve rounds, 410 violations), and judged by sign-off with
-``--only electrical,slack,clocks,routing`` (the routing check was stopped
-before it ended, to free the cores)::
+``repair_design`` then found 335 slew violations and added 31 buffers, and
+hold repair added 8. Routed again (twelve rounds, 410 violations), and
+judged by sign-off with ``--only electrical,slack,clocks,routing`` (the
+routing check was stopped before it ended, to free the cores)::
 
    slews over at SS      181 (route10)   ->  13 (route10b), worst 400.2 ps at wire12896/A
    setup at SS          +5.7 ps          ->  -4.5 ps, llr_ready to u_llr_slice/out_data[61] (2 endpoints)

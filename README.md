@@ -41,16 +41,16 @@ with the same results.
 Run route9 found that the partitions' timing views had been written
 without wire delay: the parasitics extracted in the view writer's session
 reached no analysis corner. The views now read the final SPEF into their
-own corner. The hub's slow view moved from 154 to 250 ps of clock insertion
-and from 312 to 483 ps of clock-to-output on `eg_valid`. Every top before
-run route9 was balanced and repaired against the old views. Two top-level
-RTL changes followed from the route8c and route9 reports: the egress
-selects its beats and enables its records from registers (256e038, 232.2 ps
-short on the read select in run route8c), and the record count takes the
-last-beat handshake through a second register beside the counter
-(9fb9463, 43.4 ps short after the tree in run route9b). The top's tree stage now balances its taps on global-route
-parasitics, because the trunk's branch below the hub detours round it once
-routed.
+own corner. The hub's slow view moved from 154 to 250 ps of clock
+insertion and from 312 to 483 ps of clock-to-output on `eg_valid`. Every
+top before run route9 was balanced and repaired against the old views. Two
+top-level RTL changes followed from the route8c and route9 reports: the
+egress selects its beats and enables its records from registers (256e038,
+232.2 ps short on the read select in run route8c), and the record count
+takes the last-beat handshake through a second register beside the counter
+(9fb9463, 43.4 ps short after the tree in run route9b). The top's tree
+stage now balances its taps on global-route parasitics, because the
+trunk's branch below the hub detours round it once routed.
 
 Run route10 rebuilt the top from its power grid, whose rails-to-M7 via
 stack now keeps the deck's V6 cut spacing, and took it through a new ECO
@@ -62,13 +62,12 @@ equivalence, crossings, gate-level simulation, the grid and the SDC checks
 pass. It is open on routing (390 router violations, 419 markers in
 sign-off's count, over the hub, in the channel west of it and inside the
 keep-out), 181 slews at SS, the worst on nets that `u_hub` drives from
-`eg_data`, the
-VSS drop (2.88% against 2.4%; the VSS bump array fits 70 bumps on the die
-against VDD's 88), LVS (10 shorts, one of them joining VDD and VSS;
-the nets of the five that its log names are all among the routing
-markers), DRC (9 rules on 30 markers, all at the
-router's violations; the grid's 49,342 V6 markers are gone) and the hub's own run. The top's LVS now runs to
-the end (23 minutes on route9c, 32 on route10).
+`eg_data`, the VSS drop (2.88% against 2.4%; the VSS bump array fits 70
+bumps on the die against VDD's 88), LVS (10 shorts, one of them joining
+VDD and VSS; the nets of the five that its log names are all among the
+routing markers), DRC (9 rules on 30 markers, all at the router's
+violations; the grid's 49,342 V6 markers are gone) and the hub's own run.
+The top's LVS now runs to the end (23 minutes on route9c, 32 on route10).
 
 Flat timing of both levels on route10 reads -26.4 ps at SS at the inputs
 of `u_cluster2`, where the top's own run passes on the cluster's view,
@@ -134,8 +133,8 @@ the sign-off command on the top with the checks lock, design, bench,
 coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top. A run in a fresh clone of commit
-d827a52, with an empty `HOME`, passed in about 11 minutes on 15 cores,
-beside a sign-off DRC run of the top.
+a82267d, with an empty `HOME`, passed in about 10 minutes on 15 cores,
+beside a sign-off run of the top.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
