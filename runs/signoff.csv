@@ -27,3 +27,18 @@ sic_hub,setup_slack_ns,0.00715
 sic_hub,synth_cells,65183
 sic_hub,timed_endpoints,25546
 sic_hub,wire_length_um,552975
+sic_top,bench_exchange_round_trip_cycles,9
+sic_top,bench_sc_symbol_cycles,48
+sic_top,cell_area_um2,4494.49
+sic_top,core_area_um2,195814
+sic_top,die_area_um2,197758
+sic_top,excepted_endpoints,236
+sic_top,exceptions,8
+sic_top,hold_slack_ns,0.006546
+sic_top,max_delays_ns,11.017
+sic_top,period_ns,1.017
+sic_top,power_mw,189.474
+sic_top,setup_slack_ns,0.005729
+sic_top,synth_cells,21467
+sic_top,timed_endpoints,28966
+sic_top,wire_length_um,525009

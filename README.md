@@ -56,18 +56,19 @@ Run route10 rebuilt the top from its power grid, whose rails-to-M7 via
 stack now keeps the deck's V6 cut spacing, and took it through a new ECO
 stage that extracts the routed top, pads the tap of early port registers,
 repairs slews and hold and routes the top again. Its full sign-off run
-**meets setup and hold at every corner in both modes** (+5.7 ps setup at
-SS, +6.5 ps hold at FF) and **meets port skew**; bench, coverage, mutants,
-equivalence, crossings, gate-level simulation, the grid and the SDC checks
-pass. It is open on routing (390 router violations, 419 markers in
-sign-off's count, over the hub, in the channel west of it and inside the
-keep-out), 181 slews at SS, the worst on nets that `u_hub` drives from
-`eg_data`, the VSS drop (2.88% against 2.4%; the VSS bump array fits 70
-bumps on the die against VDD's 88), LVS (10 shorts, one of them joining
-VDD and VSS; the nets of the five that its log names are all among the
-routing markers), DRC (9 rules on 30 markers, all at the router's
-violations; the grid's 49,342 V6 markers are gone) and the hub's own run.
-The top's LVS now runs to the end (23 minutes on route9c, 32 on route10).
+(`SIGNOFF OPEN`, with `--record`) **meets setup and hold at every corner
+in both modes** (+5.7 ps setup at SS, +6.5 ps hold at FF) and **meets port
+skew**; bench, coverage, mutants, equivalence, crossings, gate-level
+simulation, the grid and the SDC checks pass. It is open on routing (390
+router violations, 419 markers in sign-off's count, over the hub, in the
+channel west of it and inside the keep-out), 181 slews at SS, the worst on
+nets that `u_hub` drives from `eg_data`, the VSS drop (2.88% against 2.4%;
+the VSS bump array fits 70 bumps on the die against VDD's 88), LVS (10
+shorts, one of them joining VDD and VSS; the nets of the five that its log
+names are all among the routing markers), DRC (9 rules on 30 markers, all
+at the router's violations; the grid's 49,342 V6 markers are gone) and the
+hub's own run. The top's LVS now runs to the end (23 minutes on route9c,
+32 on route10).
 
 Flat timing of both levels on route10 reads -26.4 ps at SS at the inputs
 of `u_cluster2`, where the top's own run passes on the cluster's view,
