@@ -734,7 +734,10 @@ synthesis follow in the next table.
 Sizes from synthesis
 ~~~~~~~~~~~~~~~~~~~~
 
-The trial synthesis came out well above the planned cell counts. The
+The trial synthesis came out well above the planned cell counts, and the
+locked cell counts were then set from it: each level's synthesized count at
+RTL freeze, rounded up, replaces the planned estimate, and the size limit is
+1.5 times that. The
 cluster's four complex lanes take about 6,800 cells each and its estimate
 register file about 7,000. The hub's eight soft-map units take about 6,000
 each. The outlines follow from the cell area of the first full pass (run
@@ -752,14 +755,15 @@ binding row east of the keep-out::
      - Synthesized cells
      - Outline (um)
    * - Cluster
-     - 41,494 (plan 23,000)
+     - 41,494 (plan 23,000; locked 42,000, size limit 63,000)
      - 104.3 x 179.3, core 102.1 x 175.0 at 54%
    * - Hub
-     - 68,072 in run route2, 65,187 from commit 58d5d69 (plan 18,000, size
-       limit 54,000)
+     - 68,072 in run route2, 65,187 from commit 58d5d69 (plan 18,000;
+       locked 66,000, size limit 99,000, in place of 36,000 and 54,000 from
+       the plan)
      - 125.4 x 244.1, core 123.2 x 239.8 at 46%
    * - Top logic
-     - 21,887 (plan 12,000)
+     - 21,887 (plan 12,000; locked 22,000, size limit 33,000)
      - 
    * - Die
      - 

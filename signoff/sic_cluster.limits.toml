@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 42000
 
 [limits]
 ir_drop_pct = 0.6
@@ -22,3 +22,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 18695

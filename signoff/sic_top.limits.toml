@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 22000
 
 [limits]
 ir_drop_pct = 2.4
@@ -138,3 +138,7 @@ max = 48
 [[goal]]
 figure = "bench_exchange_round_trip_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 197759

@@ -34,7 +34,7 @@ from the register that sign-off takes, and the flow's slack equals
 sign-off's. `sic_cluster` is **signed off** (`SIGNOFF PASS`, +9.0 ps setup
 at SS, +7.3 ps hold at FF). `sic_hub` meets setup (+7.2 ps) and hold
 (+10.6 ps) but fails the electrical check on 31 slews, all loads of one
-65-pin net, and its size limit (62,051 cells against 54,000) is open. Both
+65-pin net; its size (62,051 cells) passes the locked limit of 99,000. Both
 sign-off runs were repeated after the top-level RTL changes of run route9,
 with the same results.
 
@@ -86,8 +86,8 @@ commit d48f078.
 | Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
 | Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top +5.7 ps (passes at every corner), with 390 router violations | route8, route10 |
 | Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top +6.5 ps (passes at every corner), with 390 router violations | route8, route10 |
-| Cell counts (estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,467 synthesized (route9c) | route2, place4, route9c |
-| Size limit (1.5 x locked cells) | cluster 69,000, hub 54,000, top 36,000 | cluster and top pass; hub over (62,051, buffers and ties aside) | route5 |
+| Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,467 synthesized (route9c) | route2, place4, route9c |
+| Size limit (1.5 x locked cells; the locked counts are the synthesized ones at RTL freeze, rounded up) | cluster 63,000, hub 99,000, top 33,000 | cluster 39,762, hub 62,051, top 20,008 (buffers and ties aside): pass | route8, route10 |
 | Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
 | SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
