@@ -45,7 +45,7 @@ signoff:
 	$(MAKE) final-top || status=1; \
 	$(MAKE) -k signoff-cluster signoff-hub || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k flat-timing scan-sim-sic_cluster scan-sim-sic_hub scan-sim-top xcheck || status=1; \
+	$(MAKE) -k flat-timing scan-sim-sic_cluster scan-sim-sic_hub scan-sim-top xcheck check-top-routed || status=1; \
 	exit $$status
 
 signoff-cluster: final-cluster

@@ -17,8 +17,8 @@ TOP_ENV = BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(ASAP7_DIR) \
   PARTITION_DIRS="$(abspath $(dir $(CLUSTER_LEF)) $(dir $(HUB_LEF)))"
 
 .DELETE_ON_ERROR:
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top check-top early-top \
-  picture-top bumps-top FORCE
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top final-top check-top \
+  check-top-routed early-top picture-top congestion-top bumps-top FORCE
 
 synth-top: $(TOP_BUILD)/1_2_yosys.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
@@ -123,12 +123,24 @@ check-top: $(TOP_CHECK_DB)
 	cd $(PROJECT_ROOT) && LEVEL=sic_top DESIGN_DB=$(TOP_CHECK_DB) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# On the routed top the net wires and the grid are held clear of the keep-out as well, and a
+# database without net wires fails.
+TOP_ROUTED_DB ?= $(TOP_BUILD)/6_final.odb
+
+check-top-routed: $(TOP_ROUTED_DB)
+	cd $(PROJECT_ROOT) && LEVEL=sic_top DESIGN_DB=$(TOP_ROUTED_DB) ROUTED=1 \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
 early-top: $(TOP_BUILD)/1_2_yosys.v
 	cd $(PROJECT_ROOT) && signoff run signoff/sic_top.toml --early $(TOP_BUILD)/1_2_yosys.v \
 	  --out $(BUILD_ROOT)/signoff/sic_top.early
 
 picture-top: $(TOP_BUILD)/4_place.odb
 	cd $(PROJECT_ROOT) && $(TOP_ENV) $(PYTHON_EXE) flow/sic_top/picture.py
+
+# The route stage writes its global route, with the usage of every gcell, to 6_global_route.odb.
+congestion-top: $(TOP_BUILD)/6_route.odb
+	cd $(PROJECT_ROOT) && $(TOP_ENV) $(PYTHON_EXE) scripts/congestion_map.py $(TOP_BUILD)/sic_top_congestion.png
 
 # SCAN SHIFT
 # The top's own chains take scan bits 0 to 3. Every other bit runs from a top

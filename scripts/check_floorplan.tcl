@@ -10,7 +10,7 @@ set chain_target {
   sic_hub {0 clk 1 clk 2 clk 3 clk}
   sic_top {0 clk 1 clk 2 clk 3 pclk}
 }
-set orientation_target {u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180 u_hub R0}
+set orientation_target {u_cluster0 MX u_cluster1 MX u_cluster2 MY u_cluster3 R180 u_hub R0}
 set pin_side_target {
   sic_cluster {E {*}}
   sic_hub {W {up0_* dn0_* up1_* dn1_*} E {up2_* dn2_* up3_* dn3_* prior_*} S {eg_*}}
@@ -311,16 +311,23 @@ if {$level eq "sic_top"} {
   proc covers {box} {
     return [expr {[$box xMin] <= $::kx1 + 1 && [$box yMin] <= $::ky1 + 1 && [$box xMax] >= $::kx2 - 1 && [$box yMax] >= $::ky2 - 1}]
   }
-  set placement_blocked 0
+  set keepout_blockage ""
+  set largest 0
   foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers [$blockage getBBox]]} {
-      set placement_blocked 1
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+    set box [$blockage getBBox]
+    set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    if {$area > $largest} {
+      set largest $area
+      set keepout_blockage $blockage
     }
   }
-  if {$placement_blocked} {
+  if {$keepout_blockage eq ""} {
+    fail keepout_placement "the design holds no hard placement blockage"
+  } elseif {[covers [$keepout_blockage getBBox]]} {
     pass keepout_placement "a hard placement blockage covers the keep-out"
   } else {
-    fail keepout_placement "no hard placement blockage covers the keep-out"
+    fail keepout_placement "the largest hard placement blockage does not cover the keep-out"
   }
 
   set obstructed {}
@@ -342,49 +349,194 @@ if {$level eq "sic_top"} {
     pass keepout_routing "routing obstructions on [join $keepout_layers {, }]"
   }
 
-  set intruders {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
-      lappend intruders [$inst getName]
-    }
-  }
-  if {[llength $intruders]} {
-    fail keepout_cells "[llength $intruders] instances in the keep-out, first [lindex $intruders 0]"
+  # SHAPES IN THE KEEP-OUT
+  # Cells and wires are held to the blockage box itself, which already holds the halo. A cell
+  # may abut its edge, but a wire shape that touches it counts. On a routed database
+  # (ROUTED=1) every net must carry wires, and a net whose wire cannot be read fails the check.
+  set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+  if {$keepout_blockage eq ""} {
+    fail keepout_shapes "cells and wires not checked, the keep-out blockage is missing"
   } else {
-    pass keepout_cells "no instance in the keep-out"
-  }
+    set box [$keepout_blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] kx1 ky1 kx2 ky2
+    puts [format "keep-out blockage x %.3f to %.3f um, y %.3f to %.3f um" \
+      [microns $kx1] [microns $kx2] [microns $ky1] [microns $ky2]]
 
-  set shapes 0
-  set grid_wires 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      incr grid_wires
-      foreach shape [$swire getWires] {
-        if {[$shape xMax] <= $kx1 || [$shape xMin] >= $kx2 || [$shape yMax] <= $ky1 || [$shape yMin] >= $ky2} continue
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getBlockVia]
-          }
-          set layer [$via getBottomLayer]
-        } else {
-          set layer [$shape getTechLayer]
+    proc touches {x1 y1 x2 y2} {
+      return [expr {$x2 >= $::kx1 && $x1 <= $::kx2 && $y2 >= $::ky1 && $y1 <= $::ky2}]
+    }
+
+    proc location {x1 y1 x2 y2} {
+      return [format "(%.3f, %.3f) to (%.3f, %.3f) um" [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+    }
+
+    # Via cuts are skipped, because each cut lies inside its own metal.
+    proc via_hits {net via x y} {
+      set hits {}
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $::keepout_layers} continue
+        set corners [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {[touches {*}$corners]} {
+          lappend hits [list $net [$layer getName] {*}$corners]
         }
-        if {[$layer getName] in $keepout_layers} {
-          incr shapes
+      }
+      return $hits
+    }
+
+    # Hits are listed by net, each with its layers and the box around its shapes in the keep-out.
+    proc report_shapes {name what hits checked} {
+      if {![llength $hits]} {
+        pass $name "no $what shape on M1 to M7 touches the keep-out ($checked)"
+        return
+      }
+      set layers [dict create]
+      set nets [dict create]
+      foreach hit $hits {
+        lassign $hit net layer x1 y1 x2 y2
+        dict incr layers $layer
+        if {[dict exists $nets $net]} {
+          lassign [dict get $nets $net] count net_layers bx1 by1 bx2 by2
+          dict set nets $net [list [incr count] [lsort -unique [concat $net_layers $layer]] \
+            [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
+        } else {
+          dict set nets $net [list 1 $layer $x1 $y1 $x2 $y2]
+        }
+      }
+      set counts {}
+      foreach layer $::keepout_layers {
+        if {[dict exists $layers $layer]} {
+          lappend counts "$layer [dict get $layers $layer]"
+        }
+      }
+      fail $name "[llength $hits] $what shapes of [dict size $nets] nets touch the keep-out ([join $counts {, }]), $checked"
+      set shown 0
+      dict for {net entry} $nets {
+        lassign $entry count net_layers x1 y1 x2 y2
+        puts "  $net: $count on [join $net_layers {, }], [location $x1 $y1 $x2 $y2]"
+        if {[incr shown] == 20 && [dict size $nets] > 20} {
+          puts "  and [expr {[dict size $nets] - 20}] more nets"
+          break
         }
       }
     }
+
+    # Cells
+    set intruders {}
+    set placed 0
+    foreach inst [$block getInsts] {
+      incr placed
+      set box [$inst getBBox]
+      if {[$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+        lappend intruders "[$inst getName] [[$inst getMaster] getName] [location [$box xMin] [$box yMin] [$box xMax] [$box yMax]]"
+      }
+    }
+    if {[llength $intruders]} {
+      fail keepout_cells "[llength $intruders] instances overlap the keep-out"
+      foreach intruder [lrange $intruders 0 19] {
+        puts "  $intruder"
+      }
+    } else {
+      pass keepout_cells "no instance overlaps the keep-out ($placed instances, fill and taps included)"
+    }
+
+    # Supply wires
+    set grid_wires 0
+    set grid_shapes 0
+    set grid_hits {}
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        incr grid_wires
+        foreach shape [$swire getWires] {
+          incr grid_shapes
+          if {![touches [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getBlockVia]
+            }
+            lappend grid_hits {*}[via_hits [$net getName] $via {*}[$shape getViaXY]]
+          } elseif {[[$shape getTechLayer] getName] in $keepout_layers} {
+            set layer [[$shape getTechLayer] getName]
+            lappend grid_hits [list [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    if {!$grid_wires && !$routed} {
+      skip keepout_grid "the design has no power grid yet"
+    } elseif {!$grid_wires} {
+      fail keepout_grid "the routed design has no special wires"
+    } else {
+      report_shapes keepout_grid special $grid_hits "$grid_shapes special shapes read"
+    }
+
+    # Signal and clock wires
+    set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set decoder [odb::dbWireDecoder]
+    set wired_nets 0
+    set wire_shapes 0
+    set wire_hits {}
+    set unread {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      incr wired_nets
+      set name [$net getName]
+      set status [catch {
+        $decoder begin $wire
+        set points 0
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+          if {$opcode in $path_opcodes} {
+            set points 0
+          } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            if {$opcode == $odb::dbWireDecoder_POINT} {
+              lassign [$decoder getPoint] x y
+            } else {
+              lassign [$decoder getPoint_ext] x y
+            }
+            incr points
+            if {$points == 1} continue
+            set shape [$wire getShape [$decoder getJunctionId]]
+            set layer [[$shape getTechLayer] getName]
+            incr wire_shapes
+            set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$layer in $keepout_layers && [touches {*}$corners]} {
+              lappend wire_hits [list $name $layer {*}$corners]
+            }
+          } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            incr wire_shapes
+            lappend wire_hits {*}[via_hits $name $via $x $y]
+          } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            # A patch is stored as four offsets from the last point of its path.
+            set id [$decoder getJunctionId]
+            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] dx1 dy1 dx2 dy2
+            set layer [[$decoder getLayer] getName]
+            incr wire_shapes
+            set corners [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+            if {$layer in $keepout_layers && [touches {*}$corners]} {
+              lappend wire_hits [list $name $layer {*}$corners]
+            }
+          }
+        }
+      } message]
+      if {$status} {
+        lappend unread "$name ($message)"
+      }
+    }
+    if {[llength $unread]} {
+      fail keepout_signal_wires "the wires of [llength $unread] nets could not be read, first [lindex $unread 0]"
+    } elseif {!$wired_nets && !$routed} {
+      skip keepout_signal_wires "no net carries wires yet, so no signal routing was checked"
+    } elseif {!$wired_nets} {
+      fail keepout_signal_wires "the routed design holds no net wires"
+    } else {
+      report_shapes keepout_signal_wires net $wire_hits "$wire_shapes shapes of $wired_nets routed nets read"
+    }
   }
-  if {!$grid_wires} {
-    skip keepout_grid "the design has no power grid yet"
-  } elseif {$shapes} {
-    fail keepout_grid "$shapes supply shapes on M1 to M7 in the keep-out"
-  } else {
-    pass keepout_grid "no supply shape on M1 to M7 in the keep-out"
-  }
-  skip keepout_signal_wires "signal routing is judged once the top is routed"
 }
 
 # SCAN

@@ -18,7 +18,7 @@ proc pin_slots {layer y_start y_end} {
 
 # Places ports in the given order on the east or west edge, from y_start upward
 # over the slots of all the given layers. Returns the y reached.
-proc place_pin_group {patterns edge y_start layers} {
+proc place_pin_group {patterns edge y_start layers {order ascending}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -34,6 +34,9 @@ proc place_pin_group {patterns edge y_start layers} {
     foreach name [lsort -dictionary $names] {
       if {$name ni $ports} { lappend ports $name }
     }
+  }
+  if {$order eq "descending"} {
+    set ports [lreverse $ports]
   }
 
   set slots {}

@@ -76,18 +76,38 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # PINS
-# The cluster windows land beside the hub's mid-height, so each edge fills
-# outward from there: west clusters on the west edge, east clusters on the east
-# edge, and the egress tap and priors between the two east groups.
+# Each exchange group lies straight across the channel from its cluster's own
+# window, on M4 every second track as in the cluster, so the top's buses cross
+# the channels without jogs. Squeezed into 26 um on two layers at mid-height,
+# they came from 66 um windows and ran along the channels (357 vertical
+# overflows in the west channel, run route10). The starts are in hub
+# coordinates, with the hub at y 65.86 um in the top: u_cluster1 (MX) and
+# u_cluster3 (R180) bring their up and dn pins at 48.39 and 63.27 um in
+# descending order, and u_cluster2 (MY) its dn and up pins at 148.42 and
+# 181.93 um. u_cluster0 (MX) stands north-west beyond the keep-out, with its
+# window above the hub's north end, so its groups fill the top of the west
+# edge on M4 and M6.
 set middle [expr {$die_height / 2.0}]
 set layers {M4 M6}
 
-# The east exchange groups keep the places that they had with the egress tap
-# between them, in line with the east clusters' windows.
-set tap_height [group_height {eg_* prior_*} $layers]
-place_pin_group {prior_*} east [expr {$middle - $tap_height / 2.0}] $layers
-place_pin_group {up2_* dn2_*} east [expr {$middle + $tap_height / 2.0 + 1.0}] $layers
-place_pin_group {up3_* dn3_*} east [expr {$middle - $tap_height / 2.0 - 1.0 - [group_height {up3_* dn3_*} $layers]}] $layers
+place_pin_group {up1_*} west 48.39 M4 descending
+place_pin_group {dn1_*} west 63.27 M4 descending
+place_pin_group {up3_*} east 48.39 M4 descending
+place_pin_group {dn3_*} east 63.27 M4 descending
+place_pin_group {dn2_*} east 148.42 M4
+place_pin_group {up2_*} east 181.93 M4
+
+set y [place_pin_group {up0_*} west 213.0 $layers descending]
+set y [place_pin_group {dn0_*} west [expr {$y + 0.5}] $layers descending]
+if {$y > $die_height - $margin_y} {
+  error [format "u_cluster0's window ends at %.2f um, beyond the core edge" $y]
+}
+
+# The priors face the channel between the east clusters, and the controls
+# the sequencer beside the keep-out.
+place_pin_group {prior_*} east 116.0 $layers
+place_pin_group clk west [expr {$middle - 0.5}] M4
+place_pin_group {cmd_* rst_n cfg_* stat_* scan_*} west 150.0 $layers
 
 # The egress tap leaves on the south edge toward the egress below the hub:
 # on M5 under the south SRAM pair, where M5 is almost free, and on M3 and M5
@@ -97,11 +117,6 @@ set pair_x2 [expr {$east_x + $sram_width - 1.0}]
 set strip_x1 [expr {$east_x + $sram_width + $sram_halo + 1.0}]
 set strip_x2 [expr {$margin_x + $core_width - 1.0}]
 place_pin_row {eg_*} [list [list M5 $pair_x1 $pair_x2] [list M3 $strip_x1 $strip_x2] [list M5 $strip_x1 $strip_x2]]
-
-set y [place_pin_group clk west [expr {$middle - 0.5}] M4]
-set y [place_pin_group {up0_* dn0_*} west [expr {$y + 1.0}] $layers]
-place_pin_group {cmd_* rst_n cfg_* stat_* scan_*} west [expr {$y + 2.0}] $layers
-place_pin_group {up1_* dn1_*} west [expr {$middle - 1.0 - [group_height {up1_* dn1_*} $layers]}] $layers
 
 # REPORT
 write_db $build/2_floorplan.odb

@@ -96,8 +96,8 @@ set hub_x [expr {floor(([lindex $keepout 2] + $channel) / $site_width + 1e-6) * 
 set east_x [snap [expr {$hub_x + $hub_width + $channel}] $site_width]
 set southwest_x [snap [expr {$hub_x - $channel - $cluster_width}] $site_width]
 
-# The cluster pairs straddle mid-height one channel apart, so every pin window faces the middle
-# of the hub.
+# The south and east clusters straddle mid-height one channel apart, each with its window
+# facing its own group on the hub's edges.
 set north_y [snap [expr {($die_height + $channel) / 2.0}] $row_height]
 set south_y [snap [expr {($die_height - $channel) / 2.0 - $cluster_height}] $row_height]
 set hub_y [snap [expr {($die_height - $hub_height) / 2.0}] $row_height]
@@ -123,7 +123,11 @@ if {$hub_y < $hub_band - $row_height} {
 }
 puts [format "egress strip %.2f um, keep-out to hub %.2f um" $strip [expr {$hub_x - [lindex $keepout 2]}]]
 
-place_macro -macro_name u_cluster0 -location [list $margin $northwest_y] -orientation R0
+# u_cluster0 is mirrored, so that its window stands at its north end and its bus
+# runs east above the keep-out to the top of the hub's west edge. Upright, the
+# bus ran through the 16 um gap below the keep-out and up the channel beside
+# the hub (run route10).
+place_macro -macro_name u_cluster0 -location [list $margin $northwest_y] -orientation MX
 place_macro -macro_name u_cluster1 -location [list $southwest_x $south_y] -orientation MX
 place_macro -macro_name u_cluster2 -location [list $east_x $north_y] -orientation MY
 place_macro -macro_name u_cluster3 -location [list $east_x $south_y] -orientation R180
