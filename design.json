@@ -3,6 +3,7 @@
   "files": [
     "rtl/sic_sync.sv",
     "rtl/sic_reset_sync.sv",
+    "rtl/sic_reset_stage.sv",
     "rtl/sic_sram.sv",
     "rtl/sic_skid_slice.sv",
     "rtl/sic_station.sv",

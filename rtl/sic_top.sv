@@ -30,7 +30,8 @@ module sic_top (
   logic core_sync_rst_n;
   logic apb_rst_n;
   logic reset_pipe;
-  logic core_rst_n;       // to the partitions and the top core logic
+  logic core_rst_n;       // to the top core logic
+  logic [4:0] partition_rst_n;  // u_cluster0 to u_cluster3, u_hub
   logic ports_enabled;
   logic ports_open;
   logic east_ports_open;  // ports_open beside the east edge
@@ -60,6 +61,20 @@ module sic_top (
       reset_pipe <= core_sync_rst_n;
       core_rst_n <= reset_pipe;
     end
+  end
+
+  // Each partition takes the core reset from a stage of its own beside its
+  // rst_n pin, as the clock trunk has a tap for each. From the one core_rst_n
+  // register the reset reached u_cluster2 through 513 ps of top-level
+  // buffering (flat timing, run route10). The stages are modules of their own,
+  // so that synthesis keeps all five.
+  for (genvar p = 0; p < 5; p++) begin : g_partition_reset
+    sic_reset_stage u_stage (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .release_n (reset_pipe),
+      .rst_out_n (partition_rst_n[p])
+    );
   end
 
   // Stream ports close through the synchronizer's asynchronous reset, in the cycle rst_n asserts
@@ -510,7 +525,7 @@ module sic_top (
 
   sic_cluster u_cluster0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
@@ -539,7 +554,7 @@ module sic_top (
 
   sic_cluster u_cluster1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
@@ -568,7 +583,7 @@ module sic_top (
 
   sic_cluster u_cluster2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),
     .scan_out     (scan_out[19:16]),
@@ -597,7 +612,7 @@ module sic_top (
 
   sic_cluster u_cluster3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (partition_rst_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:20]),
     .scan_out     (scan_out[23:20]),
@@ -627,7 +642,7 @@ module sic_top (
   // HUB
   sic_hub u_hub (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[4]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
     .scan_out         (scan_out[7:4]),

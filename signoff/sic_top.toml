@@ -65,7 +65,8 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["core_rst_n", "reset_pipe", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_out_n"]
+to = ["core_rst_n", "reset_pipe", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_out_n",
+      "g_partition_reset[0].u_stage.rst_out_n", "g_partition_reset[1].u_stage.rst_out_n", "g_partition_reset[2].u_stage.rst_out_n", "g_partition_reset[3].u_stage.rst_out_n", "g_partition_reset[4].u_stage.rst_out_n"]
 reason = "core reset, asserted asynchronously and released through its synchronizer and the reset pipe"
 
 [[crossing]]
