@@ -29,7 +29,7 @@ The design has two hardened partitions and a top level.
      - Instances
      - Contents
    * - ``sic_cluster``
-     - ``u_cluster0`` (NW, R0), ``u_cluster1`` (SW, MX), ``u_cluster2``
+     - ``u_cluster0`` (NW, MX), ``u_cluster1`` (SW, MX), ``u_cluster2``
        (NE, MY), ``u_cluster3`` (SE, R180)
      - Gram SRAM pair, matched-filter SRAM, four complex MAC lanes,
        estimate register file, demapper, two configuration banks
@@ -578,7 +578,10 @@ so are all earlier batches. The synchronized core reset is piped to the
 partitions through two stages. Like the synchronizer, they are cleared
 asynchronously from ``rst_n`` itself, so that the partitions are in reset
 from the edge on which ``rst_n`` asserts, and they release two cycles after
-the synchronizer. The stream ports stay closed until the
+the synchronizer. The last stage is built five times more, once for each
+partition, and each copy is placed beside that partition's ``rst_n`` pin,
+as the clock trunk has a tap for each partition. All copies release in the
+same cycle as the top's own last stage. The stream ports stay closed until the
 last stage has released and the first configuration transfer after the
 reset has arrived. The east ports (``prior_`` and ``llr_``) are opened by a
 registered copy of the enable, which is placed beside the east edge, so
@@ -658,7 +661,7 @@ cells and no M1 to M7 routing, with a 2 um halo.
    +-----------------------------------------------------------+
    |              APB regs, sequencer    (routing band)        |
    |  u_cluster0 |  . . . .            +-------+ u_cluster2 |s |
-   |  NW, R0     | keep-out            | u_hub | NE, MY     |l |
+   |  NW, MX     | keep-out            | u_hub | NE, MY     |l |
    |             |  (+2 um)            |       |            |i | east:
    |-------------+---------------------|       |------------|c | priors,
    | ingress  |  u_cluster1            |       | u_cluster3 |e | LLRs
@@ -668,11 +671,24 @@ cells and no M1 to M7 routing, with a 2 um halo.
    west: ingress
 
 - All four clusters use one abstract with every signal pin in one window
-  on its east edge (in R0) toward its south end. In R0, MX, MY and R180 the
-  window lands next to the hub's mid-height.
-- ``u_cluster0`` keeps to the NW corner and reaches the hub through the gap
-  south of the keep-out. It is the cluster farthest from the hub, and its
-  stations set the exchange wire length.
+  on its east edge (in R0) toward its south end, on M4 at every second
+  track (66 um).
+- The hub's exchange groups of ``u_cluster1`` to ``u_cluster3`` lie on M4
+  straight across the channel from the cluster's own ``up_`` and ``dn_``
+  pins, bit for bit. In hub coordinates the ``up`` and ``dn`` groups start
+  at 48.39 and 63.27 um for ``u_cluster1`` (west edge) and ``u_cluster3``
+  (east edge), in descending order, and the ``dn`` and ``up`` groups of
+  ``u_cluster2`` at 148.42 and 181.93 um. The priors sit at 116 um on the
+  east edge, facing the channel between the east clusters, and the
+  command, configuration and scan pins at 150 um on the west edge. When the
+  groups were squeezed into 26 um at the hub's mid-height, every bus jogged
+  along its channel, and the top's global route overflowed there (run
+  route10).
+- ``u_cluster0`` keeps to the NW corner in MX, so its window stands at its
+  north end. Its bus runs east above the keep-out to the top of the hub's
+  west edge (hub-local 213 to 240 um, on M4 and M6), instead of through the
+  gap south of the keep-out. It is the cluster farthest from the hub, and
+  its stations set the exchange wire length.
 - ``u_cluster1`` sits one channel from the hub below the keep-out, which
   leaves a pocket at the SW corner for the ingress demux.
 - The hub stands between the keep-out and the east clusters, with its
@@ -691,7 +707,7 @@ cells and no M1 to M7 routing, with a 2 um halo.
 - Channels between partitions are at most 12 um wide. The exchange
   stations are placed freely. Those of ``u_cluster1`` to ``u_cluster3`` come
   to lie in the channel beside the cluster's pin window, and those of
-  ``u_cluster0`` between ``u_cluster0`` and the keep-out. The APB register
+  ``u_cluster0`` above the keep-out. The APB register
   file and the sequencer sit above the keep-out near the north pins.
 
 Inside a partition, M1 to M4 are blocked over an SRAM and M5 runs north to

@@ -16,6 +16,8 @@ set pin_side_target {
   sic_hub {W {up0_* dn0_* up1_* dn1_*} E {up2_* dn2_* up3_* dn3_* prior_*} S {eg_*}}
   sic_top {W {in_*} E {prior_* llr_*} N {psel penable pwrite paddr* pwdata* prdata* pready pslverr clk pclk}}
 }
+set exchange_tolerance 0.1
+set north_group_band 32.0
 
 set passed 0
 set failed 0
@@ -285,6 +287,93 @@ if {!$counted} {
     [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span]]
 } else {
   pass pins "$counted pins on their planned edges"
+}
+
+# EXCHANGE PINS
+# Every bit of a cluster's exchange bus must meet the hub's pin of the same bit at the same y,
+# so that the top's wires cross the channel straight. The hub's pins are fixed in the hub
+# abstract, so a cluster that moves leaves them behind. u_cluster0's window lies above the
+# hub's north end, and its groups are held to the top of the hub's west edge instead.
+if {$level eq "sic_top"} {
+  set hub [$block findInst u_hub]
+  foreach cluster {0 1 2 3} {
+    set name u_cluster$cluster
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $hub eq "NULL"} {
+      fail exchange_pins "$name or u_hub is missing"
+      continue
+    }
+
+    set hub_count 0
+    foreach iterm [$hub getITerms] {
+      if {[regexp "^(up|dn)${cluster}_" [[$iterm getMTerm] getName]]} {
+        incr hub_count
+      }
+    }
+    set bits 0
+    set missing {}
+    set worst -1
+    set worst_bit ""
+    set lowest ""
+    set highest ""
+    set off_edge {}
+    set hub_box [$hub getBBox]
+    foreach iterm [$inst getITerms] {
+      set bit [[$iterm getMTerm] getName]
+      if {![regexp {^(up|dn)_} $bit]} continue
+      incr bits
+      set hub_pin [regsub {^(up|dn)_} $bit "\\1${cluster}_"]
+      set hub_iterm [$hub findITerm $hub_pin]
+      if {$hub_iterm eq "NULL"} {
+        lappend missing $hub_pin
+        continue
+      }
+      lassign [$hub_iterm getAvgXY] hub_found hub_x hub_y
+      lassign [$iterm getAvgXY] found x y
+      if {!$hub_found || !$found} {
+        lappend missing [expr {$found ? $hub_pin : "$name/$bit"}]
+        continue
+      }
+      if {$cluster == 0} {
+        set box [$hub_iterm getBBox]
+        if {[$box xMin] - [$hub_box xMin] > $dbu / 2} {
+          lappend off_edge $hub_pin
+        }
+        set lowest [expr {$lowest eq "" ? [$box yMin] : min($lowest, [$box yMin])}]
+        set highest [expr {$highest eq "" ? [$box yMax] : max($highest, [$box yMax])}]
+      } elseif {abs($y - $hub_y) > $worst} {
+        set worst [expr {abs($y - $hub_y)}]
+        set worst_bit $bit
+      }
+    }
+
+    if {!$bits} {
+      fail exchange_pins "$name has no up_* or dn_* pins"
+    } elseif {[llength $missing]} {
+      fail exchange_pins "$name: [llength $missing] of $bits hub pins missing or without shapes, first [lindex $missing 0]"
+    } elseif {$hub_count != $bits} {
+      fail exchange_pins "$name has $bits exchange pins, u_hub has $hub_count in up${cluster}_* and dn${cluster}_*"
+    } elseif {$cluster == 0} {
+      set depth [microns [expr {[$hub_box yMax] - $lowest}]]
+      set text [format "%s: %d hub pins at y %.3f to %.3f um, %.3f um down from the hub's north edge (band %.0f um)" \
+        $name $bits [microns $lowest] [microns $highest] $depth $north_group_band]
+      if {[llength $off_edge]} {
+        fail exchange_pins "$name: [llength $off_edge] of $bits hub pins off the hub's west edge, first [lindex $off_edge 0]"
+      } elseif {$depth > $north_group_band || $highest > [$hub_box yMax]} {
+        fail exchange_pins $text
+      } else {
+        pass exchange_pins $text
+      }
+    } else {
+      set text [format "%s: worst offset %.3f um at %s, %d bits checked (tolerance %.1f um)" \
+        $name [microns $worst] $worst_bit $bits $exchange_tolerance]
+      if {[microns $worst] <= $exchange_tolerance + 1e-6} {
+        pass exchange_pins $text
+      } else {
+        fail exchange_pins $text
+      }
+    }
+  }
 }
 
 # KEEP-OUT
