@@ -413,6 +413,42 @@ proc buffer_all_crossings {round} {
   }
 }
 
+# PARTITION OUTPUT BUFFERS
+# The partitions close their outputs against a 3 fF load, and the resizer
+# cannot size a partition's pin. The hub's eg_data outputs drove up to 300 um
+# of top wiring, and 181 loads missed the slew limit at sign-off, up to
+# 406.8 ps (run route10). Every partition output whose net spans more than
+# 30 um gets a BUFx6f at its pin, ahead of repair_design, which then buffers
+# the rest of the net as a top net.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x_low $pin_x; set x_high $pin_x; set y_low $pin_y; set y_high $pin_y
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found x y
+      set x_low [expr {min($x_low, $x)}]; set x_high [expr {max($x_high, $x)}]
+      set y_low [expr {min($y_low, $y)}]; set y_high [expr {max($y_high, $y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      set x_low [expr {min($x_low, $x)}]; set x_high [expr {max($x_high, $x)}]
+      set y_low [expr {min($y_low, $y)}]; set y_high [expr {max($y_high, $y)}]
+    }
+    if {($x_high - $x_low) + ($y_high - $y_low) < 30 * $dbu} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_L \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name partition_out_$pin_buffers -net_name partition_out_net_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "partition outputs buffered at their pins: $pin_buffers"
+
 # REPAIR
 # The resizer leaves a net under case analysis alone, so scan_en is freed
 # while repair_design builds its buffer tree to the SE pins. The crossings
@@ -480,6 +516,50 @@ foreach name [slew_violators] {
   incr halfway
 }
 puts "slew violators given a buffer halfway: $halfway"
+
+# VERTICAL KEEP-OUT CROSSINGS
+# Long-wire repeaters can stand in line above and below the keep-out, and the
+# global router then ran their net straight through it (161 overflows on one
+# egress net in run route11's placement trial). Such a net gets a buffer
+# beside the keep-out, on the nearer side, which drives the far loads.
+set keepout_x1 [$keepout_box xMin]
+set keepout_x2 [$keepout_box xMax]
+set keepout_y1 [$keepout_box yMin]
+set keepout_y2 [$keepout_box yMax]
+set vertical_crossings 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {$driver_x < $keepout_x1 || $driver_x > $keepout_x2} continue
+  if {$driver_y > $keepout_y1 && $driver_y < $keepout_y2} continue
+  set below [expr {$driver_y <= $keepout_y1}]
+  set far_loads {}
+  set far_x 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$x < $keepout_x1 || $x > $keepout_x2} continue
+    if {($below && $y >= $keepout_y2) || (!$below && $y <= $keepout_y1)} {
+      lappend far_loads [get_pins [$iterm getName]]
+      set far_x [expr {$far_x + $x}]
+    }
+  }
+  if {![llength $far_loads]} continue
+  set mean_x [expr {($far_x / [llength $far_loads] + $driver_x) / 2.0}]
+  set side_x [expr {$mean_x < ($keepout_x1 + $keepout_x2) / 2.0 ? $keepout_x1 - 2 * $dbu : $keepout_x2 + 2 * $dbu}]
+  insert_buffer -net [$net getName] -load_pins $far_loads -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {double($side_x) / $dbu}] [expr {($keepout_y1 + $keepout_y2) / 2.0 / $dbu}]] \
+    -buffer_name keepout_side_$vertical_crossings -net_name keepout_side_net_$vertical_crossings
+  incr vertical_crossings
+}
+puts "nets across the keep-out from north to south given a buffer beside it: $vertical_crossings"
 
 # LEGALIZATION
 # The egress registers crowd the east channel, and with the default reach one
