@@ -302,3 +302,126 @@ keep-out (626 to 640 horizontal wires against 725 adjusted tracks in run
 route5) takes the stations of ``u_cluster0``, the IR drop over
 ``u_cluster3`` with the egress beside it, and the hub's setup margin after
 it is placed and routed again.
+
+Floorplan change: exchange pins facing the cluster windows
+---------------------------------------------------------
+
+The top's global route leaves 357 congested vertical cells in the channel
+west of the hub and 283 in the east channel (run route10), because each
+cluster's 66 um pin window fed a 26.5 um group at the hub's mid-height. The
+change puts the hub's ``up1``/``dn1``, ``up2``/``dn2`` and ``up3``/``dn3``
+groups on M4 straight across the channel from the cluster windows, mirrors
+``u_cluster0`` (MX) so that its window stands at its north end with its
+groups at the top of the hub's west edge (hub-local y 213 to 240, M4 and
+M6), moves the priors to hub-local 116 um and the controls to 150 um, adds
+a BUFx6f at every partition output whose net spans more than 30 um, and
+gives each partition a reset stage of its own. The review worked from the
+requirements, the specification, the change itself, the cluster abstract
+of run route8, the hub abstract and placed hub of the trial floorplan with
+the new pins, and the layouts and flat timing of run route10. Nothing was
+routed for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - serious
+     - The 30 um filter of the new output buffers never skips a net. The
+       span includes the location of every instance on the net, and the
+       driving partition is one of them, so its corner counts. For
+       ``up_valid`` of ``u_cluster1`` the pin is at (256.28, 114.25) and
+       the corner at (152.01, 2.71), a span of 215.8 um before any load.
+       The shortest such span of any partition output is 46.6 um
+       (the first ``eg_`` pin on the hub's south edge). All 2,543 outputs get a BUFx6f
+       (149 on each cluster, 1,947 on the hub), among them 1,452 on
+       ``up1`` to ``up3`` and ``dn1`` to ``dn3``, whose stations stand a
+       few um away. Each window then takes 484 buffers (about 85 um2 with
+       the placement padding) in about 8 x 47 um of placeable channel,
+       which already holds 166 um2 of cells beside the window of
+       ``u_cluster1`` (run route10), and every exchange port path gains a
+       buffer stage.
+     - Measure the span from the output pin to the other pins of the net
+       (pin positions of the loads and ports), leaving out the driving
+       instance, and print the count with the list of partitions.
+     - Fixed before any top run: the span leaves out the driving instance.
+       Trial t3 of run route11 buffered 930 outputs
+   * - P2
+     - minor
+     - The data and address pins of ``u_cluster0``'s ``wr_`` port hang on
+       the ``east_data`` and ``east_addr`` nets, which also run to the
+       station of the east clusters in the band below the hub (run route10:
+       ``east_data[5]`` joins ``u_ingress/_1170_`` at (94.1, 176.9), the pin
+       of ``u_cluster0`` and a repeater toward the band). Mirrored, the
+       pins move from y 201.9 to 215.1 up to 354.6 to 367.9, so each of
+       these nets grows a branch of about 185 um northward, away from the
+       band, on a port budgeted at 508 ps on the top's side. The worst
+       input of ``u_cluster0`` had 70.6 ps of flat setup slack in run
+       route10 before the move.
+     - Give ``u_cluster0`` a register stage for ``wr_`` beside its pins,
+       or drive its branch from its own buffer at the ingress, and time the
+       ports before the pins are frozen.
+     - Flat setup of ``u_cluster0`` inputs and ``u_wr_east_station`` after
+       the top is placed on the new floorplan (not run)
+   * - P3
+     - minor
+     - The hub's pin starts (48.39, 63.27, 148.42 and 181.93 um) are copied
+       from the top's placement, which is computed from the die, the
+       channel and the cluster height. Today the offsets are exactly 0.000
+       um for all 484 bits of ``u_cluster1`` to ``u_cluster3``, and the
+       order is right in every orientation. A change of channel width or
+       row snap moves the clusters but not the hub's pins, and the floorplan
+       check, which tests only pin sides, still passes.
+     - The floorplan check compares, for each cluster, every ``up_`` and
+       ``dn_`` pin's y in the top with that of its hub pin and fails above
+       a set tolerance.
+     - Added to the floorplan check: offsets 0.000 um on the new
+       floorplan, fails on route10 (up to 56.7 um) and on a copy with
+       ``u_cluster3`` moved 2 um
+   * - P4
+     - minor
+     - The specification and the plan still place ``u_cluster0`` in R0,
+       reaching the hub through the gap south of the keep-out with its
+       stations between it and the keep-out, and state that every window
+       lands next to the hub's mid-height. After the change ``u_cluster0``
+       is in MX with its window at the north end, and its buses run above
+       the keep-out.
+     - Instance table, floorplan sketch and bullets of the specification's
+       Floorplan section, and the plan's floorplan, updated with the
+       change. The hub's group positions are stated there once.
+     - Specification updated with the change (commit c86e1df)
+
+Checked and found sound: the bit order and alignment of the hub groups for
+``u_cluster1`` to ``u_cluster3`` against the cluster abstract (offset 0.000
+um for every bit, descending for MX and R180, ascending for MY); the order of
+``u_cluster0``'s 484 nets, which stays monotonic from its window (top y
+306.8 to 354.1) to the hub (278.9 to 305.8), so no net crosses another, with
+vertical jogs of 27.9 to 48.3 um; about 197 of these end beside the keep-out
+and come down the 12 um channel, against about 576 adjusted vertical tracks
+there; the horizontal tracks above the keep-out (85.7 um high, about 4,100
+adjusted); the exchange wire of ``u_cluster0``, about 195 um each way
+against 220 to 230 um before, so the round trip stays at 9 cycles with one
+station each way; the hub's logic strips beside the SRAM pairs, where the routed hub of run
+route8 had 554 (north-west), 900 (north-east), 705 (south-west) and 935
+(south-east) nets crossing the pair ends, and the new groups add about 484,
+204, 383 and 186, which gives 1,038 to 1,121 nets, 72 to 78% of about 1,440
+adjusted vertical tracks; the last group ends at hub-local 240.1 um,
+1.8 um inside the core; the reset stages, which release in the same cycle
+as ``core_rst_n``, take a low D input while ``rst_n`` releases, and stay as
+modules because synthesis keeps the hierarchy; and the orientation target
+of the floorplan check. Left open: routing of the hub and the top on the
+new pins (no global route was run); the trial hub placed with the new pins
+missed setup by 56.1 ps (TNS -5,374 ps, against -8.3 ps in run route8),
+with ``prior_valid`` to the loader's records at -43.6 ps, but that trial
+also carried a fanout limit outside this change, so the cause was not
+separated; the trial hub abstract has no supply pins, so a top built on it
+would fail the supply check; whether a freely placed station of
+``u_cluster0`` lands west of the keep-out below its top edge, where the
+crossing rule would send its nets through a buffer above the keep-out;
+where the reset stages are placed; and the scan and clock pins of
+``u_cluster0`` after the mirror.
