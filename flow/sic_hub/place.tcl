@@ -19,12 +19,9 @@ global_connect
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
-# The kit's Liberty sets no fanout limit, so the priors write select kept one
-# BUFx5 for 65 loads over 6 x 51 um. It read under the slew limit here and
-# 347.6 ps at SS once routed (run route8). A fanout cap for this repair only
-# splits the widest nets into branches. A cap of 24 added two weak buffer
-# levels on the priors input paths (-56.1 ps after placement, run route11).
-set_max_fanout 40 [current_design]
+# The priors write select kept one BUFx5 for 65 loads over 6 x 51 um. It read
+# under the slew limit here and 347.6 ps at SS once routed (run route8), so
+# this repair keeps 20% of the slew and load limits in hand.
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 stage_report 4_place_repaired {
