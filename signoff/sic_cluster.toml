@@ -1,10 +1,14 @@
 include = "signoff/sic_cluster.limits.toml"
 design = "designs/sic_cluster.json"
 
+[vars]
+# The build folder; another run's folder may stand here (-D cluster=...).
+cluster = "build/sic_cluster"
+
 [files]
-synth = "build/sic_cluster/1_2_yosys.v"
-odb = "build/sic_cluster/6_final.odb"
-gds = "build/sic_cluster/6_final.gds"
+synth = "$cluster/1_2_yosys.v"
+odb = "$cluster/6_final.odb"
+gds = "$cluster/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,10 +1,14 @@
 include = "signoff/sic_hub.limits.toml"
 design = "designs/sic_hub.json"
 
+[vars]
+# The build folder; another run's folder may stand here (-D hub=...).
+hub = "build/sic_hub"
+
 [files]
-synth = "build/sic_hub/1_2_yosys.v"
-odb = "build/sic_hub/6_final.odb"
-gds = "build/sic_hub/6_final.gds"
+synth = "$hub/1_2_yosys.v"
+odb = "$hub/6_final.odb"
+gds = "$hub/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
