@@ -66,7 +66,7 @@ $(TOP_BUILD)/1_2_yosys.v: $(TOP_BUILD)/stamps/1_synth.sha
 	touch $@
 
 # OWN STAGES
-TOP_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, sic_top/setup.tcl sic_top/config.mk lib/scan.tcl)
+TOP_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/, sic_top/setup.tcl sic_top/config.mk sic_top/crossings.tcl lib/scan.tcl)
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1).sha: $(2) $(4)

@@ -29,6 +29,12 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "port buffers inserted: $count"
+
+# CROSSINGS
+# Here as well as in the ECO stage, because a trunk repeater across the hub
+# gave the routed clock a detour that made the egress's taps late, and the
+# ECO stage then repaired 125 ps of false hold misses (run route11).
+source flow/sic_top/crossings.tcl
 detailed_placement
 
 # GLOBAL ROUTE
