@@ -231,6 +231,26 @@ reference from every register it sees, and flat timing sees the
 partitions' registers as well, which moves the top's port budgets by
 44 ps. That was not changed.
 
+Hub sign-off
+------------
+
+h11c routed with no violation in seven rounds and ends at +5.8 ps setup
+and +15.8 ps hold in its own final report. Its sign-off run (``signoff run
+signoff/sic_hub.toml -D hub=... -j 3``) passed 27 checks, with setup
++5.6 ps at SS and hold +15.8 ps at FF:
+
+- The priors write select is no longer over the slew limit: the 20%
+  margin gave it a stronger repair at placement.
+- ``electrical`` is open on 5 pins at TT and 10 at FF (none at SS), worst
+  353.1 ps at FF at ``g_unit[1].u_soft_map/u_damp_real/_0702_/A``. All are
+  loads of one net, driven by ``wire8472``, a BUFx24 long-wire repeater of
+  the placement repair with 40 loads in two damping units.
+- ``record`` failed because the wire length (591,940 um) differs from the
+  recorded one (552,980 um); the run was made without ``--record``.
+
+The hub's scan shift simulation passes through its four chains (1,349
+shift cycles).
+
 Tree-stage hold repair
 ----------------------
 

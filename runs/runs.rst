@@ -450,3 +450,73 @@ with taps and repair buffers, macros excluded.
      - 410 router
      - not counted
      - ``route10.rst``
+   * - route11 t0
+     - ``sic_top``
+     - global route of route10's placement (``u_cluster0`` R0, hub groups at mid-height), trial script
+     - -21.0 (global route)
+     - -329.1
+     - not run
+     - 1,966 gcells (2,603)
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 t2
+     - ``sic_top``
+     - ``u_cluster0`` MX, hub groups at mid-height, placed and routed globally
+     - +50.0 (global route)
+     - 0
+     - not run
+     - 1,001 gcells (1,246)
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 t1b
+     - ``sic_top``
+     - ``u_cluster0`` MX, hub groups in line with the cluster windows, placed and routed globally
+     - -88.3 (global route)
+     - -3,440.3
+     - not run
+     - 0
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 t3
+     - ``sic_top``
+     - as t1b with the reset stages and output buffers
+     - -28.8 (placed), -81.3 (global route)
+     - -1,972.1
+     - not run
+     - 161 gcells, one net
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 h11
+     - ``sic_hub``
+     - new pins, fanout cap 24 at placement, stopped after the tree
+     - -56.1 (placed), -30.9 (tree)
+     - -5,374.2 (placed)
+     - +10.3 (tree)
+     - not run
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 h11b
+     - ``sic_hub``
+     - new pins, fanout cap 40, stopped by the kernel for memory in detailed routing
+     - -25.6 (placed), +4.7 (tree)
+     - -321.5 (placed)
+     - +10.5 (tree)
+     - not run
+     - not run
+     - see record
+     - ``route11.rst``
+   * - route11 h11c
+     - ``sic_hub``
+     - new pins, 20% slew and load margins at placement, GDS, full sign-off
+     - -25.9 (placed), +5.2 (tree), +5.8 (final), +5.6 (sign-off)
+     - 0 (final)
+     - +15.8 (final and sign-off)
+     - not counted
+     - 0 router, DRC and LVS pass
+     - 8,707
+     - ``route11.rst``
