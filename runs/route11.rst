@@ -295,3 +295,135 @@ halo. It was seen to fail on a copy of route10 with one M4 segment added
 through the box, and on route10 itself::
 
    FAIL keepout_signal_wires: 159 net shapes of 16 nets touch the keep-out (M2 81, M3 75, M4 3), 649202 shapes of 28626 routed nets read
+
+Top
+---
+
+The top (n11) was synthesized again for the reset stages and placed with
+the hub's floorplan pins, the route8 hub's obstructions and timing views,
+and the cluster's route8 views (trial t3's inputs, with the keep-out fix).
+From the tree stage on it read the h11c hub and the cluster's views of
+this run. Every stage ran with twelve threads, the placement with four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Congestion, violations
+   * - placed, global route trial
+     - -28.8 (placed), -87.5 (global route)
+     - not run
+     - 0 overflow
+   * - tree
+     - -6.4
+     - -24.3
+     - 
+   * - route stage, global route
+     - -90.6
+     - -59.9
+     - 0 overflow
+   * - route stage, eight rounds
+     - 
+     - 
+     - 9,286 to 28
+   * - ECO stage, before repair
+     - -120.0
+     - -65.1
+     - 
+   * - ECO stage, twelve rounds, final
+     - -130.2
+     - -2.7
+     - 0 overflow, 9,465 to 12
+
+The first route of this top left 177 violations, 162 of them on one net:
+the tree stage's ``repair_clock_nets`` had put a trunk repeater pair on
+both sides of the hub, at (396.6, 202.1) and (264.6, 128.1) um, and the
+router took the net across the hub. Its ECO stage read a clock that came
+late to the egress's taps, repaired 125 ps of hold misses that were not
+real and overflowed the band below the hub (3,816 congested gcells), so it
+was stopped. The crossings pass (``flow/sic_top/crossings.tcl``) now runs
+in the route stage too, and moves such a repeater to its driver's side;
+the route stage then routed to 28 violations and the ECO stage to 12.
+
+Sign-off (``signoff run signoff/sic_top.toml -D top=... -D cluster=...
+-D hub=... -j 8``, without ``--record``):
+
+- Setup misses at SS by 130.2 ps on 206 endpoints, all on the egress's
+  record select. ``u_egress/write_select[1]`` is clocked at 509.0 ps on
+  ``clock_tap_20`` and ``records[1][399]`` at 373.7 ps, and the select
+  runs through ten BUFx16f that ``repair_design`` put in series
+  (800 ps). Setup was -6.4 ps after the tree and -90.6 ps at the route
+  stage's global route, which repairs nothing. In run route10 this path
+  was not critical.
+- Hold misses at FF by 2.7 ps at one scan-in pin.
+- Port skew: ``record_taken_east`` is 53.8 ps after the mean arrival,
+  against 50.85 ps. The ECO stage pads early taps only.
+- Electrical: 30 slews at SS, against 181 in run route10. The hub's
+  ``eg_data`` nets are now buffered at their pins (930 outputs buffered).
+- Routing: 12 markers, Short and Metal Spacing on M3, each between a
+  signal wire and a supply via stack. LVS finds 2 shorts at these markers,
+  one to VDD and one to VSS, where route10 had 10 and one chain joining
+  VDD and VSS.
+- IR: VSS 2.88%, VDD 2.08%.
+- Crossings passes with the five new reset stages, as do bench, coverage,
+  mutants, equivalence, gate-level simulation, grid, macros, power,
+  placement and the SDC checks.
+
+The floorplan check of the routed top finds no cell and no M1 to M7 shape
+in the keep-out (24 passed, 0 failed)::
+
+   PASS keepout_cells: no instance overlaps the keep-out (306064 instances, fill and taps included)
+   PASS keepout_grid: no special shape on M1 to M7 touches the keep-out (225324 special shapes read)
+   PASS keepout_signal_wires: no net shape on M1 to M7 touches the keep-out (608219 shapes of 30560 routed nets read)
+   PASS exchange_pins: u_cluster1: worst offset 0.000 um at dn_data[0], 484 bits checked (tolerance 0.1 um)
+
+ Scan shift passes
+through all 24 chains (1,962 shift cycles).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on the sign-off netlists and parasitics of
+this run (cluster of run route8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - whole chip
+     - -130.2
+     - -2.7
+   * - ``u_cluster2`` inputs
+     - +93.1
+     - +50.4
+   * - ``u_cluster2`` outputs
+     - +155.6
+     - +8.8
+   * - ``u_cluster3`` outputs
+     - +150.4
+     - -0.6
+   * - ``u_hub`` inputs
+     - +89.0
+     - +44.8
+   * - ``u_hub`` outputs
+     - +142.7
+     - +8.0
+
+The worst flat paths are those of the top's own run, and the reset into
+``u_cluster2`` (-26.4 ps in run route10) now has +93.1 ps with its own
+reset stage. ``u_cluster3``'s outputs miss hold by 0.6 ps in flat timing,
+which the fast view's remaining 0.3 to 0.9 ps of optimism explains.
+
+Not done
+--------
+
+- The top's setup on the egress select was not repaired. The likely
+  fixes are a timing repair on the route stage's global route, which now
+  has no overflow, and the egress select's launch clock on the records'
+  taps.
+- The router's last 12 markers were not repaired.
+- No run was made with ``--record``, and the release was not attempted.

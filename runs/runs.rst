@@ -520,3 +520,13 @@ with taps and repair buffers, macros excluded.
      - 0 router, DRC and LVS pass
      - 8,707
      - ``route11.rst``
+   * - route11
+     - ``sic_top``
+     - hub pins in line, ``u_cluster0`` MX, reset stages, output buffers, crossings pass; h11c hub and new views; GDS, full sign-off
+     - -28.8 (placed), -6.4 (tree), -90.6 (global route), -130.2 (final and sign-off)
+     - -10,639.9 (final)
+     - -24.3 (tree), -59.9 (global route), -2.7 (final and sign-off)
+     - 0
+     - 12 router (12 in sign-off)
+     - 110,507 (with fill)
+     - ``route11.rst``
