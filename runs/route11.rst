@@ -367,6 +367,15 @@ Sign-off (``signoff run signoff/sic_top.toml -D top=... -D cluster=...
   one to VDD and one to VSS, where route10 had 10 and one chain joining
   VDD and VSS.
 - IR: VSS 2.88%, VDD 2.08%.
+- DRC: no marker in any rule that stock blocks never break, in the 403 of
+  2,014 windows that the deck ran (3,202 s). Its pending row had nothing
+  left under it and was removed.
+- Levels reads the partitions' runs in ``build/signoff``, so it saw the
+  cluster's run of route8 (older than the top's RTL change) and no run of
+  the h11c hub, whose own run went to another folder.
+- The verdict was ``SIGNOFF FAIL``: ``slack`` and ``clocks`` (their
+  pending rows were written while the run went), ``drc`` (the stale row)
+  and ``record`` (no ``--record``).
 - Crossings passes with the five new reset stages, as do bench, coverage,
   mutants, equivalence, gate-level simulation, grid, macros, power,
   placement and the SDC checks.

@@ -528,5 +528,5 @@ with taps and repair buffers, macros excluded.
      - -24.3 (tree), -59.9 (global route), -2.7 (final and sign-off)
      - 0
      - 12 router (12 in sign-off)
-     - 110,507 (with fill)
+     - 110,507
      - ``route11.rst``

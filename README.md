@@ -7,99 +7,82 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_cluster routed](runs/route5_sic_cluster.png)
+![sic_top routed](runs/route11_sic_top.png)
 
-*`sic_cluster` routed (run route5): the two Gram SRAMs stacked on the west
-edge, the matched-filter SRAM at the north end of the east edge, and the
-lanes between them.*
+*`sic_top` of run route11: the partitions with their SRAMs, the keep-out
+and its halo, the pins by interface and the exchange stations.*
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 58d5d69
-(the carry-save first soft-map stage), with the partitions' outlines fixed
-in their floorplans and held by a die-area goal in each configuration.
-Six top-level RTL changes followed, each for a report or a failing test:
-the reset pipe to the partitions asserts asynchronously (43565c8) and is
-cleared from `rst_n` itself (1fa6422, gate-level runs from a random
-start), the egress reads its records in place with the record count a
-cycle late (dc41293, the top's placed timing), and the east stream ports
-open from a registered copy of the port enable beside the east edge
-(b9d8c26, `llr_valid` missed by 191 ps at sign-off in run route7b), and
-the two changes of run route9 described below. The partitions' RTL
-has not changed since the freeze.
+The design is **not signed off**. The figures below come from run route11
+with the RTL and flow of commit e9a4d95, unless a row names another run.
+The top and the hub were rebuilt there, and the cluster is that of run
+route8 with its timing views written again. The top's sign-off run ended
+`SIGNOFF FAIL` on `slack` and `clocks`, whose pending rows were written
+while it ran, on a `drc` pending row with nothing left under it (removed),
+and on `record`. The hub's run ended `SIGNOFF FAIL` on `record` alone, and
+is open on `electrical`.
 
-Run route8 rebuilt both partitions from their floorplans. Their ECO stage
-reads the SDC after the routed parasitics, so that the port budgets count
-from the register that sign-off takes, and the flow's slack equals
-sign-off's. `sic_cluster` is **signed off** (`SIGNOFF PASS`, +9.0 ps setup
-at SS, +7.3 ps hold at FF). `sic_hub` meets setup (+7.2 ps) and hold
-(+10.6 ps) but fails the electrical check on 31 slews, all loads of one
-65-pin net; its size (62,051 cells) passes the locked limit of 99,000. Both
-sign-off runs were repeated after the top-level RTL changes of run route9,
-with the same results.
+Closed:
 
-Run route9 found that the partitions' timing views had been written
-without wire delay: the parasitics extracted in the view writer's session
-reached no analysis corner. The views now read the final SPEF into their
-own corner. The hub's slow view moved from 154 to 250 ps of clock
-insertion and from 312 to 483 ps of clock-to-output on `eg_valid`. Every
-top before run route9 was balanced and repaired against the old views. Two
-top-level RTL changes followed from the route8c and route9 reports: the
-egress selects its beats and enables its records from registers (256e038,
-232.2 ps short on the read select in run route8c), and the record count
-takes the last-beat handshake through a second register beside the counter
-(9fb9463, 43.4 ps short after the tree in run route9b). The top's tree
-stage now balances its taps on global-route parasitics, because the
-trunk's branch below the hub detours round it once routed.
+- `sic_cluster` is signed off (`SIGNOFF PASS`, run route8).
+- The top's global route has no overflow on any layer, and its router
+  leaves 12 violations, against 2,218 congested gcells and 390 violations
+  in run route10. The keep-out and its halo hold no cell and no M1 to M7
+  shape, and the channel west of the hub has one marker.
+- The hub's exchange pins lie in line with each cluster's window, and
+  `u_cluster0` is mirrored so that its bus runs above the keep-out.
+- The hub's size passes the corrected limit, its setup (+5.6 ps at SS) and
+  hold (+15.8 ps at FF) pass at sign-off, and the 65-load net of run
+  route8 is gone.
+- The partitions' timing views carry the derates, the input slew and the
+  earliest clock-to-output, so that they agree with flat timing.
+- Scan shift passes through the top's 24 chains and the hub's 4, and the
+  four-state run passes.
+- The top's DRC finds no marker beyond a stock block's in the 403 windows
+  that the deck ran.
 
-Run route10 rebuilt the top from its power grid, whose rails-to-M7 via
-stack now keeps the deck's V6 cut spacing, and took it through a new ECO
-stage that extracts the routed top, pads the tap of early port registers,
-repairs slews and hold and routes the top again. Its full sign-off run
-(`SIGNOFF OPEN`, with `--record`) **meets setup and hold at every corner
-in both modes** (+5.7 ps setup at SS, +6.5 ps hold at FF) and **meets port
-skew**; bench, coverage, mutants, equivalence, crossings, gate-level
-simulation, the grid and the SDC checks pass. It is open on routing (390
-router violations, 419 markers in sign-off's count, over the hub, in the
-channel west of it and inside the keep-out), 181 slews at SS, the worst on
-nets that `u_hub` drives from `eg_data`, the VSS drop (2.88% against 2.4%;
-the VSS bump array fits 70 bumps on the die against VDD's 88), LVS (10
-shorts, one of them joining VDD and VSS; the nets of the five that its log
-names are all among the routing markers), DRC (9 rules on 30 markers, all
-at the router's violations; the grid's 49,342 V6 markers are gone) and the
-hub's own run. The top's LVS now runs to the end (23 minutes on route9c,
-32 on route10).
+Open (each with its figure in `signoff/pending`):
 
-Flat timing of both levels on route10 reads -26.4 ps at SS at the inputs
-of `u_cluster2`, where the top's own run passes on the cluster's view,
-and -8.1 ps at FF at the outputs of `u_cluster2`. Scan shift passes
-through every chain of the route10 netlists.
-
-What is open is listed in `signoff/pending`. The figures come from run
-route8 for the partitions, with the flow of commit 479f14a (views rewritten
-in run route9), and from run route10 for the top, with the RTL and flow of
-commit d48f078.
+- Top setup at SS misses by 130.2 ps on the egress's record select, whose
+  launch register is clocked 135 ps after the records, and one port
+  register of the egress is 53.8 ps from the mean clock arrival (limit
+  50.85 ps). Top hold misses by 2.7 ps at one scan-in pin.
+- Top routing: 12 markers, all signal wires on M3 touching the supply
+  stacks, 10 of them in the egress band below the hub.
+- Top electrical: 30 slews at SS (181 in run route10), worst 372.7 ps at a
+  driver of `u_wr_east_station`.
+- Top IR drop: VSS 2.88% against 2.4%. Equal symmetric bump arrays did not
+  change it; the cause is the M6 strap over each cluster's supply pins.
+- Top LVS: 2 shorts at the routing markers, one to VDD and one to VSS.
+- The hub's electrical check: 10 slews at FF on one repeater's 40 loads.
+- Flat timing of both levels reads the same two misses as the top's own
+  run (-130.2 ps setup, -2.7 ps hold), and -0.6 ps hold at the outputs of
+  `u_cluster3`.
+- No `make signoff` from a clean build has run, and no run was recorded
+  with `--record`. The hub's own run therefore also fails its `record`
+  check.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route5 |
-| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route5 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +7.2 ps; top +5.7 ps (passes at every corner), with 390 router violations | route8, route10 |
-| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +10.6 ps; top +6.5 ps (passes at every corner), with 390 router violations | route8, route10 |
-| Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 68,072 (65,187 at 58d5d69), 21,467 synthesized (route9c) | route2, place4, route9c |
-| Size limit (1.5 x locked cells; the locked counts are the synthesized ones at RTL freeze, rounded up) | cluster 63,000, hub 99,000, top 33,000 | cluster 39,762, hub 62,051, top 20,008 (buffers and ties aside): pass | route8, route10 |
-| Utilization | cluster 54%, hub 46% | 57.2%, 48.7% with macros and taps after routing | route5 |
+| Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, route11 |
+| Exchange round trip | at most 9 cycles | 9 | signoff `bench`, route11 |
+| Setup, SS, 5% OCV, extracted | 1,017 ps | cluster +9.0 ps; hub +5.6 ps; top -130.2 ps (206 endpoints) | route8, route11 |
+| Hold, FF, extracted | 0 ps or more | cluster +7.3 ps; hub +15.8 ps; top -2.7 ps (one endpoint) | route8, route11 |
+| Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494, 65,183, 21,482 synthesized | route2, route11 |
+| Size limit (1.5 x locked cells, the synthesized counts at RTL freeze rounded up) | cluster 63,000, hub 99,000, top 33,000 | pass at every level | route8, route11 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
-| SLVT share | at most 32% at every level | cluster 10 cells, hub 197 (ECO swaps); top 670 of 31,057 (2.2%, fill and taps aside) in route7 | route8, route7 |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 | route2 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.37%; top VDD 1.99% (route8b), VSS 2.88%, fed from the 50 um bump arrays | route8, route10 |
-| DRC, LVS | no class beyond a stock block's | cluster and hub pass (route8); top DRC fails on 9 rules, 30 markers, all at the router's violations; top LVS finds 10 shorts, one of them joining VDD and VSS, and passes opens, ports and wells | route8, route10 |
-| RTL coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff `coverage`, route2 |
-| Mutants | the command's bar | passed, with survivors listed in `runs/route2.rst` | signoff `mutants`, route2 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.38%, hub 0.48%; top VDD 2.08%, VSS 2.88% | route8, route11 |
+| Routing | no violation | cluster 0, hub 0, top 12 | route8, route11 |
+| DRC, LVS | no class beyond a stock block's | cluster and hub pass; top DRC clean in the 403 windows that the deck ran (of 2,014), LVS 2 shorts at the routing markers | route8, route11 |
+| RTL coverage | 90% lines and branches | pass | signoff `coverage`, route11 |
+| Mutants | the command's bar | pass | signoff `mutants`, route11 |
 
-The figures name the run that made them. Run records are in `runs/`
-(`runs/runs.rst` is the table). The SRAM timing views are typical only, so
-every path through an SRAM is an estimate.
+Every figure names its run. Run records are in `runs/` (`runs/runs.rst`
+is the table, `runs/route11.rst` the latest record and
+`runs/history.rst` the earlier status). The SRAM timing views are
+typical only, so every path through an SRAM is an estimate.
 
 ## Layout of the repository
 
@@ -134,7 +117,7 @@ the sign-off command on the top with the checks lock, design, bench,
 coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top. A run in a fresh clone of commit
-a82267d, with an empty `HOME`, passed in about 10 minutes on 15 cores,
+6a621c7, with an empty `HOME`, passed in 6 minutes 50 seconds on 15 cores,
 beside a sign-off run of the top.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
@@ -149,10 +132,13 @@ the partitions' LEF and Liberty views from the routed database, one
 session a corner. `make scan-sim-sic_cluster`, `scan-sim-sic_hub` and
 `scan-sim-top` simulate shift through every chain on the final netlists.
 `make signoff` rebuilds every level to GDS and runs the sign-off command on
-each, then flat timing, scan shift and the four-state run; it takes hours.
+each, then flat timing, scan shift, the four-state run and the floorplan
+check of the routed top (`make check-top-routed`); it takes hours.
+`make congestion-top` draws the top's global route by layer.
 `make flat-timing` times both levels together at SS and FF from the
 sign-off runs' netlists and parasitics, and `make handoff` collects the
 top's GDS, LEF, Liberty, netlist, SPEF, SDC and pin maps. `make bumps-top`
-writes the top's IR feed points, a 50 um bump array on its M9 straps, to
+writes the top's IR feed points, VDD and VSS bumps alternating on one
+grid at a 50 um pitch for each supply on its M9 straps, to
 `signoff/sic_top.bumps.toml`, which is committed. Every build goes
 to `build/`.
