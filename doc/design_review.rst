@@ -304,7 +304,7 @@ route5) takes the stations of ``u_cluster0``, the IR drop over
 it is placed and routed again.
 
 Floorplan change: exchange pins facing the cluster windows
----------------------------------------------------------
+----------------------------------------------------------
 
 The top's global route leaves 357 congested vertical cells in the channel
 west of the hub and 283 in the east channel (run route10), because each

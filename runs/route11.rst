@@ -388,8 +388,7 @@ in the keep-out (24 passed, 0 failed)::
    PASS keepout_signal_wires: no net shape on M1 to M7 touches the keep-out (608219 shapes of 30560 routed nets read)
    PASS exchange_pins: u_cluster1: worst offset 0.000 um at dn_data[0], 484 bits checked (tolerance 0.1 um)
 
- Scan shift passes
-through all 24 chains (1,962 shift cycles).
+Scan shift passes through all 24 chains (1,962 shift cycles).
 
 Flat timing
 -----------
