@@ -426,6 +426,47 @@ The worst flat paths are those of the top's own run, and the reset into
 reset stage. ``u_cluster3``'s outputs miss hold by 0.6 ps in flat timing,
 which the fast view's remaining 0.3 to 0.9 ps of optimism explains.
 
+Trial route11b: the record select on the records' clock
+--------------------------------------------------------
+
+A trial, kept out of the flow. On route11's final database the clock pins
+of the four ``u_egress/write_select`` registers were moved by odb from
+their leaf nets of ``clock_tap_20`` to the leaf net that clocks
+``records[1][399]`` (``clknet_4_2_0_clock_tap_9_net``), and the ECO and
+final stages ran again (twelve threads). Sign-off of the timing groups
+only (``--only parasitics,slack,clocks,electrical,routing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route11
+     - route11b
+   * - setup at SS
+     - -130.2 ps, 206 endpoints
+     - -53.7 ps, 110 endpoints
+   * - hold at FF
+     - -2.7 ps, 1 endpoint
+     - -33.9 ps, 4 endpoints (``write_select[0]/SI``)
+   * - port skew
+     - 53.8 ps, fails
+     - passes
+   * - clock slew at TT
+     - passes
+     - 122.7 ps at ``write_select[1]/CLK``, 4 pins over 60 ps
+   * - slews at SS
+     - 30
+     - 21
+   * - router violations
+     - 12
+     - 6
+
+The skew between the select's register and the records is the main term,
+but four registers hung on a distant leaf net break the clock slew limit
+and move hold onto their scan-in paths. A clock buffer beside the select
+registers, fed from an early tap, and timing repair on the route stage's
+global route are the next steps.
+
 Not done
 --------
 

@@ -530,3 +530,13 @@ with taps and repair buffers, macros excluded.
      - 12 router (12 in sign-off)
      - 110,507
      - ``route11.rst``
+   * - route11b
+     - ``sic_top``
+     - trial: route11's final database with the record select registers on the records' leaf clock net, ECO and final stages again; sign-off of the timing groups
+     - -53.7 (final and sign-off)
+     - -2,351.4 (final)
+     - -33.9 (final and sign-off)
+     - not counted
+     - 6 router
+     - not counted
+     - ``route11.rst``

@@ -47,7 +47,9 @@ Open (each with its figure in `signoff/pending`):
 - Top setup at SS misses by 130.2 ps on the egress's record select, whose
   launch register is clocked 135 ps after the records, and one port
   register of the egress is 53.8 ps from the mean clock arrival (limit
-  50.85 ps). Top hold misses by 2.7 ps at one scan-in pin.
+  50.85 ps). Top hold misses by 2.7 ps at one scan-in pin. A trial with
+  the select's registers on the records' clock (run route11b, not in the
+  flow) took setup to -53.7 ps but broke the clock slew limit and hold.
 - Top routing: 12 markers, all signal wires on M3 touching the supply
   stacks, 10 of them in the egress band below the hub.
 - Top electrical: 30 slews at SS (181 in run route10), worst 372.7 ps at a
