@@ -246,7 +246,9 @@ signoff/sic_hub.toml -D hub=... -j 3``) passed 27 checks, with setup
   loads of one net, driven by ``wire8472``, a BUFx24 long-wire repeater of
   the placement repair with 40 loads in two damping units.
 - ``record`` failed because the wire length (591,940 um) differs from the
-  recorded one (552,980 um); the run was made without ``--record``.
+  recorded one (552,980 um); the run was made without ``--record``. A
+  second run with ``--record`` (``-j 12``) ended ``SIGNOFF OPEN``, with the
+  same 27 checks passed, and wrote the hub's row in ``runs/signoff.csv``.
 
 The hub's scan shift simulation passes through its four chains (1,349
 shift cycles).

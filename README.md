@@ -20,8 +20,8 @@ The top and the hub were rebuilt there, and the cluster is that of run
 route8 with its timing views written again. The top's sign-off run ended
 `SIGNOFF FAIL` on `slack` and `clocks`, whose pending rows were written
 while it ran, on a `drc` pending row with nothing left under it (removed),
-and on `record`. The hub's run ended `SIGNOFF FAIL` on `record` alone, and
-is open on `electrical`.
+and on `record`. The hub's run, repeated with `--record`, ended
+`SIGNOFF OPEN` (27 checks passed, open on `electrical`).
 
 Closed:
 
@@ -61,9 +61,8 @@ Open (each with its figure in `signoff/pending`):
 - Flat timing of both levels reads the same two misses as the top's own
   run (-130.2 ps setup, -2.7 ps hold), and -0.6 ps hold at the outputs of
   `u_cluster3`.
-- No `make signoff` from a clean build has run, and no run was recorded
-  with `--record`. The hub's own run therefore also fails its `record`
-  check.
+- No `make signoff` from a clean build has run, and the top's run was not
+  recorded with `--record`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
