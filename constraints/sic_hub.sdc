@@ -30,7 +30,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
+# Output loads are the top's routed nets with some room: up to 2.9 fF on the estimate buses, 11.0 fF
+# on the egress tap (four egress slices a bit) and 4.5 fF on prior_ready (run release1, SS).
 set_load 3 [all_outputs]
+set_load 12 [get_ports eg_*]
+set_load 6 [get_ports prior_ready]
 
 # PORT BUDGETS
 # Every port faces a top register in the channel, so each side starts with half

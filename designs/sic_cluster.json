@@ -30,6 +30,7 @@
       "rtl/sic_station.sv",
       "rtl/sic_soft_map.sv",
       "rtl/sic_damping.sv",
+      "rtl/sic_unit_reg.sv",
       "rtl/sic_hub_loader.sv",
       "rtl/sic_hub.sv",
       "rtl/sic_config_cdc.sv",

@@ -5,6 +5,7 @@
     "rtl/sic_hub_loader.sv",
     "rtl/sic_soft_map.sv",
     "rtl/sic_damping.sv",
+    "rtl/sic_unit_reg.sv",
     "rtl/sic_sram.sv"
   ],
   "inc": [],

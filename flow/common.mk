@@ -45,6 +45,7 @@ HUB_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
   sic_hub_loader.sv \
   sic_soft_map.sv \
   sic_damping.sv \
+  sic_unit_reg.sv \
   sic_sram.sv)
 
 # OWN STAGES

@@ -422,8 +422,16 @@ module sic_hub (
     // only while drained.
     always_ff @(posedge clk) begin
       x_old <= stage_second[1] ? old_word[28*HIGH +: 28] : old_word[28*LOW +: 28];
-      beta  <= bank_beta[stage_bank[1]];
     end
+
+    // Each unit keeps its own copy of the damping factor. Synthesis merged the
+    // eight equal registers into one flop, whose repeater drove 40 pins of two
+    // damping units (hub of run release1).
+    sic_unit_reg #(.WIDTH(5)) u_beta_reg (
+      .clk (clk),
+      .d   (bank_beta[stage_bank[1]]),
+      .q   (beta)
+    );
 
     sic_soft_map u_soft_map (
       .clk       (clk),

@@ -93,6 +93,12 @@ if {$view eq "fast"} {
   }
 }
 
+# INPUT SLEW LIMIT
+# The model's input pins carry no slew limit, so the top neither repaired nor checked the nets
+# into them. A cluster's wr_data pins saw up to 602 ps at SS (run release1). Each input now
+# carries the library's 320 ps, which the partition's port buffer beside the pin needs.
+set input_slew_limit 320
+
 # Rewrite the model
 set file [open $model]
 set lines [split [read $file] \n]
@@ -104,6 +110,9 @@ set group ""
 foreach line $lines {
   if {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
     set role ""
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend output $line "${indent}max_transition : $input_slew_limit;"
+    continue
   } elseif {[regexp {^\s*capacitance : ([-0-9.eE]+);} $line -> load]} {
   } elseif {[regexp {timing_type : (\w+);} $line -> role]} {
   } elseif {[regexp {^(\s*)(rise_constraint|fall_constraint)\(scalar\) \{} $line -> indent group]} {
