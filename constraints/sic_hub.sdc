@@ -35,6 +35,10 @@ if {![info exists ::timing_view]} {
 set_load 3 [all_outputs]
 set_load 12 [get_ports eg_*]
 set_load 6 [get_ports prior_ready]
+# The slew at an output pin is the top's slew at its loads: the egress tap's loads stand within a
+# few um of the pins and read 321.8 to 324.6 ps at SS against the library's 320 ps (run release1).
+# The pins are held to 300 ps, which leaves the top's wire 20 ps.
+set_max_transition 300 [all_outputs]
 
 # PORT BUDGETS
 # Every port faces a top register in the channel, so each side starts with half

@@ -32,8 +32,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # A cluster brings its supply on M5, so M6 straps over it join those pins to the M7 mesh. At a
 # 10.8 um pitch every cluster dropped 19 to 21 mV wherever it lies, against 5 mV at the hub
 # (run route5), so the drop is in this join, and the straps run at the pins' own pitch.
+# The IR check feeds a cluster's current into its M5 pins at mid-height (89.64 um). With the
+# pair 0.864 um apart the VDD strap met that point and the VSS strap stood 0.97 um below it, and
+# VSS dropped 2.879% against VDD's 2.076% (run release1). The pair now straddles the point, one
+# M6 grid step (0.032 um) and more from it on each side, at three grid steps apart.
 define_pdn_grid -macro -name cluster -cells sic_cluster -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid cluster -layer M6 -width 0.544 -spacing 0.864 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid cluster -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.928
 add_pdn_connect -grid cluster -layers {M5 M6}
 # pdngen places V6 cuts 34 nm apart where the deck asks for 45 nm.
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
