@@ -34,10 +34,12 @@ xcheck-fault:
 # SIGN-OFF
 # make signoff rebuilds every level to GDS and runs the sign-off command on each,
 # then the own checks and the hand-off views. The partitions are built side by
-# side, and their sign-off runs go beside the top's build. A failing level does
-# not stop the others. Thread counts are fixed per level, so that a run repeats.
-# The top's views that sign-off compares with views/ are made before its run,
-# and the rest of the hand-off, which copies the runs' parasitics, after it.
+# side, and their sign-off runs and scan shift simulations go beside the top's
+# build. A failing level does not stop the others. Thread counts are fixed per
+# level, so that a run repeats. The top's views that sign-off compares with
+# views/ are made before its run. The own checks that read only the databases
+# run beside the top's sign-off, while flat timing and the rest of the hand-off
+# read the runs' parasitics and come after it.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 CLUSTER_THREADS ?= 6
@@ -53,11 +55,14 @@ signoff:
 	$(MAKE) final-hub abstract-hub OPENROAD_THREADS=$(HUB_THREADS) & hub=$$!; \
 	wait $$cluster || status=1; wait $$hub || status=1; \
 	$(MAKE) final-top OPENROAD_THREADS=$(TOP_THREADS) & top=$$!; \
-	$(MAKE) -k signoff-cluster signoff-hub SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k signoff-cluster signoff-hub scan-sim-sic_cluster scan-sim-sic_hub \
+	  SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) || status=1; \
 	wait $$top || status=1; \
 	$(MAKE) views-top OPENROAD_THREADS=$(TOP_THREADS) || status=1; \
+	$(MAKE) -k scan-sim-top xcheck check-top-routed & checks=$$!; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k flat-timing scan-sim-sic_cluster scan-sim-sic_hub scan-sim-top xcheck check-top-routed || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	$(MAKE) handoff OPENROAD_THREADS=$(TOP_THREADS) || status=1; \
 	exit $$status
 

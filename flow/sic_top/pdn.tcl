@@ -23,7 +23,11 @@ add_pdn_connect -grid top -layers {M1 M2}
 # The stack from the rails to M7 passes V6, where pdngen's default cuts stand
 # 34 nm apart against the deck's 45 nm (V6.S.1-2-3: 49,342 markers in run
 # route9c).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# Each stack is two cuts wide. Seven cuts, the width of the M7 strap, left a 0.5 um pad across
+# the vertical M3 and M5 tracks at every rail under each strap, and the router ended with 4
+# markers on M3 against such pads, one a short (run release1). Rerouting the three nets with the
+# rest in place gave the same 4.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays break the V8 spacing rule between these wide straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
