@@ -143,8 +143,12 @@ if {[llength $slew_pins] != $slew_count} {
 }
 set slew_swapped [dict create]
 foreach name $slew_pins {
-  set pin [get_pins $name]
-  if {[get_property $pin direction] ne "output"} {
+  # A violator is a cell pin or an output port of the block.
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    # The net of a port carries the port's name.
+    set pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+  } elseif {[get_property $pin direction] ne "output"} {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
   foreach driver $pin {
