@@ -30,6 +30,32 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "port buffers inserted: $count"
+
+# Every output port is driven by a buffer next to its pin as well, so that the
+# pin's slew does not hang on the block's own wire. Driven straight from the
+# logic, the hub's egress tap pins read up to 534 ps at SS against their
+# 300 ps limit (run route12, ECO stage).
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+set core [$block getCoreArea]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^output[0-9]+$} [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  incr count
+}
+puts "output port buffers placed at their pins: $count"
 detailed_placement
 
 # GLOBAL ROUTE
