@@ -55,7 +55,7 @@ signoff:
 	$(MAKE) final-hub abstract-hub OPENROAD_THREADS=$(HUB_THREADS) & hub=$$!; \
 	wait $$cluster || status=1; wait $$hub || status=1; \
 	$(MAKE) final-top OPENROAD_THREADS=$(TOP_THREADS) & top=$$!; \
-	$(MAKE) -k signoff-cluster signoff-hub scan-sim-sic_cluster scan-sim-sic_hub \
+	$(MAKE) -k -j 2 signoff-cluster signoff-hub scan-sim-sic_cluster scan-sim-sic_hub \
 	  SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS) || status=1; \
 	wait $$top || status=1; \
 	$(MAKE) views-top OPENROAD_THREADS=$(TOP_THREADS) || status=1; \
