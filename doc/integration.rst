@@ -281,7 +281,9 @@ not change before the edge, and an output does not change before it. In
 the block's timing every input is driven by ``BUFx2_ASAP7_75t_R``, ``clk`` and
 ``pclk`` included, and the loads below are on the outputs. The Liberty
 views are written without that driving cell, so the chip's own drivers
-apply when it times the block.
+apply when it times the block. Every input pin of the views carries a
+``max_transition`` of 320 ps, the library's limit, which the chip's net
+into the pin must meet (views of run route12 on).
 
 .. list-table::
    :header-rows: 1

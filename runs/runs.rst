@@ -580,3 +580,34 @@ with taps and repair buffers, macros excluded.
      - 4 router (4 in sign-off)
      - 4,964
      - ``release1.rst``
+
+   * - route12
+     - ``sic_hub``
+     - one damping-factor register per unit, output loads 12 and 6 fF, output pins held to 300 ps, views with an input slew limit (commit bcdc04d); GDS, sign-off ``SIGNOFF OPEN``
+     - +5.0
+     - 0
+     - +12.6
+     - not counted
+     - 0 router
+     - 8,713
+     - ``route12.rst``
+   * - route12
+     - ``sic_top``
+     - on route12's hub and views: cluster M6 pair across the feed point, two-cut rail stacks (commit bcdc04d); GDS, sign-off ``SIGNOFF FAIL`` (hold, views, stale pending rows)
+     - +7.3 (placed), +34.9 (final), +35.5 (sign-off)
+     - 0
+     - -13.0 (final and sign-off)
+     - not counted
+     - 0 router (0 in sign-off)
+     - 5,132
+     - ``route12.rst``
+   * - route12 hold trial
+     - ``sic_top``
+     - route12's ECO database with the hold pass of commit 1a43044; final stage only
+     - +31.8 (final)
+     - 0
+     - +10.0 (final)
+     - not counted
+     - 0 router
+     - not counted
+     - ``route12.rst``
