@@ -157,9 +157,10 @@ the partitions' LEF and Liberty views from the routed database, one
 session a corner. `make scan-sim-sic_cluster`, `scan-sim-sic_hub` and
 `scan-sim-top` simulate shift through every chain on the final netlists.
 `make signoff` rebuilds every level to GDS and runs the sign-off command on
-each, then flat timing, scan shift, the four-state run, the floorplan
-check of the routed top (`make check-top-routed`) and the hand-off views;
-it took 5 hours 28 minutes in run release1.
+each, with scan shift, the four-state run and the floorplan check of the
+routed top (`make check-top-routed`) beside the top's sign-off, then flat
+timing and the hand-off views; it took 5 hours 28 minutes in run release1,
+when the own checks still ran after the top's sign-off.
 `make congestion-top` draws the top's global route by layer.
 `make flat-timing` times both levels together at SS and FF from the
 sign-off runs' netlists and parasitics, on the top's handed-over SDC.
