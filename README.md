@@ -140,10 +140,10 @@ coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top, and the LEF check's own test (a
 small abstract that must pass and one with an obstruction over the
-keep-out that must fail). A run in a fresh clone of commit 1d9ecda, with
-an empty `HOME`, passed in 13 minutes 12 seconds on 15 cores, beside the
-top's sign-off run and the release run's scan simulation (6 minutes 26
-seconds at commit 0bd8a01).
+keep-out that must fail). A run in a fresh clone of commit 518761d, with
+an empty `HOME`, passed in 6 minutes 45 seconds on 15 cores, beside a hub
+flow at 4 threads (13 minutes 12 seconds at commit 1d9ecda beside the
+top's sign-off run).
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
