@@ -111,7 +111,7 @@ Fix (commit 557e45d, after this run): every output port of a partition is
 driven by a BUFx4f placed at its pin, as the inputs already had BUFx2 port
 buffers (``flow/lib/route.tcl``). Judged on route12's hub tree database
 with placement parasitics: 1,947 output buffers, no slew violator, worst
-setup -28.0 ps ahead of the route stage's repair. A hub run to GDS on this
+setup -28.0 ps ahead of the route stage's repair. A hub run on this
 change (run route12b) is described below.
 
 Top: the cluster M6 pair and the rail stacks
