@@ -29,9 +29,9 @@ Hub: one damping-factor register for eight units
 
 The 40-load net of the hub's slew misses in release1 (worst 353.1 ps at FF
 at ``g_unit[1].u_soft_map/u_damp_real/_0702_/A``) is driven by a BUFx24
-repeater, ``wire8472``. Tracing back through two more repeaters reaches a
-single flop, ``g_unit[7].beta[2]$_DFF_P_``, which also drives
-``g_unit[0].beta[2]``. Each unit's RTL has its own ``beta`` register, loaded
+repeater, ``wire8472``. Tracing back through one more repeater and an
+inverter reaches a single flop, ``g_unit[7].beta[2]$_DFF_P_``, whose
+inverted output carries the name ``g_unit[0].beta[2]``. Each unit's RTL has its own ``beta`` register, loaded
 from ``bank_beta[stage_bank[1]]``, so the eight registers are equal and
 synthesis merged them into one flop, which fed the damping stages of all
 eight units through a tree of repeaters that the placement's repair built.
@@ -39,7 +39,7 @@ eight units through a tree of repeaters that the placement's repair built.
 Fix: ``rtl/sic_unit_reg.sv``, a register module that each unit instantiates
 for ``beta`` (``u_beta_reg``). With the hierarchy kept, the instances are
 separate modules and are not merged. The synthesized hub grew from 65,183
-to 65,274 cells (locked 66,000, limit 1.5 times).
+to 65,270 cells in sign-off's count (locked 66,000, limit 1.5 times).
 
 Partition budgets from the top's nets
 -------------------------------------
@@ -176,15 +176,17 @@ skew between the two records:
 
 .. code-block:: text
 
-   395.6  clock network delay (propagated)          launch, record 0 beat 6
-    78.9  474.5 v .../data_out[33]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-    0.5   475.0 v u_egress/g_record[1].g_beat[8].u_slice/data_out[33]$_DFFE_PP_/SI
-   482.5  clock network delay (propagated)          capture, record 1 beat 8
-   -13.0  slack (VIOLATED)
+                         395.6  395.6   clock network delay (propagated)
+                  16.6    0.0  395.6 ^ u_egress/g_record[0].g_beat[6].u_slice/data_out[33]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        3    5.2   64.9   78.9  474.5 v u_egress/g_record[0].g_beat[6].u_slice/data_out[33]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                  64.9    0.5  475.0 v u_egress/g_record[1].g_beat[8].u_slice/data_out[33]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                         482.5  482.5   clock network delay (propagated)
+                               -13.0   slack (VIOLATED)
 
-The tree stage's hold repair logged 19 buffers after 1,391 endpoints
-(RSZ-0064, the count the resizer resets, as in route11's record) and left
--10.0 ps, so the ECO stage carried the whole repair.
+The tree stage's hold repair took TNS from -9,039.4 to -80.3 ps and left
+-10.0 ps (RSZ-0064; it logged 19 buffers, the count that the resizer
+resets, as route11's record describes). On the routed top the ECO stage's
+repair found 390 endpoints.
 
 Fix (commit 1a43044): after the reroute, the ECO stage writes the routed
 top, extracts it in a session of its own, repairs hold with a 10 ps margin
