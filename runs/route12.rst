@@ -340,8 +340,9 @@ route stage's repair on routed estimates:
      - 247
      - 31
 
-Its detailed routing was still running when this record was written, and
-the run has no sign-off.
+Its detailed routing was stopped in its third round (12,620 violations
+after the first, 1,602 after the second), at the end of the session, so
+route12b has no routed database and no sign-off.
 
 Not run or not checked
 ----------------------
