@@ -12,6 +12,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 # GLOBAL PLACEMENT
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 set_placement_padding -global -left 1 -right 1
+# TIE CELLS
+# Every tie-cell load gets a tie cell of its own, which the placement puts
+# beside it. Synthesis leaves one TIEHI for the asynchronous set inputs of the
+# reset synchronizer and of partition reset stages on both sides of the hub,
+# and its net ran across the die through repeaters: crossing_016819/A read
+# 336.7 ps at SS after the ECO stage's slew repair (trial on route12's ECO
+# database), which the repair cannot mend on a tie cell's net.
+foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout $tie_pin
+}
 
 # EAST LOGIC
 # The hub blocks M2 to M6, so no horizontal wire can cross it. Placed freely,
