@@ -35,68 +35,16 @@ set pins_before [net_pins]
 # from its extracted route.
 repair_design -slew_margin 10 -cap_margin 10
 
-# LONG REPEATER NETS
-# The repair judges a net by its own estimate of the wire, and it left a
-# repeater net whose routed wire is slower than that estimate: wire15497/A,
-# the only load of a BUFx16f 127 um away, read 325.3 ps at SS before and after
-# it (route12's ECO database). A pin still over the limit whose net joins one
-# buffer to one load gets a second buffer of the same master halfway between
-# them, unless that point lies on the hub or in the keep-out.
-proc inside {box x y} {
-  expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
-}
+# Long repeater nets left over the limit get a second buffer halfway, unless
+# that point lies on the hub or in the keep-out (flow/lib/eco_split.tcl).
+source flow/lib/eco_split.tcl
 set obstacle_boxes [list [[$block findInst u_hub] getBBox]]
 foreach blockage [$block getBlockages] {
   if {[[$blockage getBBox] getDX] > 50 * [$block getDbUnitsPerMicron]} {
     lappend obstacle_boxes [$blockage getBBox]
   }
 }
-report_check_types -max_slew -violators -digits 1 > $work/slew_after_repair.rpt
-set file [open $work/slew_after_repair.rpt]
-set split 0
-foreach line [split [read $file] \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin] || [get_property $pin direction] ne "input"} {
-    continue
-  }
-  set load [sta::sta_to_db_pin $pin]
-  set net [$load getNet]
-  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  lassign [$load getAvgXY] found load_x load_y
-  set x [expr {($driver_x + $load_x) / 2}]
-  set y [expr {($driver_y + $load_y) / 2}]
-  set blocked 0
-  foreach box $obstacle_boxes {
-    set blocked [expr {$blocked || [inside $box $x $y]}]
-  }
-  if {$blocked} {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master eco_split_$split]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set half [odb::dbNet_create $block eco_split_${split}_net]
-  $half setSigType SIGNAL
-  $load disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $half
-  $load connect $half
-  puts [format "ECO: %s split halfway by eco_split_%d (%s)" $name $split [$master getName]]
-  incr split
-}
-close $file
-puts "ECO: repeater nets split halfway: $split"
+split_repeater_nets $work/slew_after_repair.rpt $obstacle_boxes
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "hold repair stopped: $message"
