@@ -809,8 +809,14 @@ partition, with 1.5 mW for each SRAM.
 Threshold voltages: LVT first (flops and clock buffers), RVT where slack
 allows, SLVT only by repair, at most 32% of cells at every level. The top's
 placement and tree repairs may use SLVT. After routing, each partition's
-ECO stage swaps the cells on paths that miss setup at SS for their SLVT
-twins. In the kit's LEFs the twins differ only in the threshold implant, so
-no wire moves and the routed database needs no new routing. A swap that
-pulls hold under 2 ps at FF is taken back. The driver of a pin over the
-slew limit at SS is swapped as well, and kept.
+ECO stage first repairs pins over the slew limit on the extracted routed
+database with buffers, legalizes only the new cells and routes only the
+nets that changed; a partition with no pin over the limit is left as
+routed. It then swaps the cells on paths that miss setup at SS for their
+SLVT twins. In the kit's LEFs the twins differ only in the threshold
+implant, so no wire moves and the routed database needs no new routing. A
+swap that pulls hold under 2 ps at FF is taken back. The driver of a pin
+over the slew limit at SS is swapped as well, and kept. The top's ECO stage
+repairs slews, hold and the skew of its port registers, routes the top
+again, then repairs slews and hold once more on the extracted result and
+routes only the nets that changed.

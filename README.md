@@ -148,11 +148,12 @@ top's sign-off run).
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
 (`make xcheck-fault` shows it failing on a broken copy). `make
-place-cluster`, `cts-cluster`, `route-cluster`, `eco-cluster` (the
-threshold ECO) and `final-cluster` (GDS and picture) build the cluster
+place-cluster`, `cts-cluster`, `route-cluster`, `eco-cluster` (slew
+repair and threshold swaps on the routed database) and `final-cluster` (GDS and picture) build the cluster
 stage by stage, and the same targets exist for `-hub` and `-top` (the
 top's ECO stage, `eco-top`, repairs slews, hold and port-register skew on
-the routed top and routes it again). `make abstract-cluster` and `make abstract-hub` write
+the routed top, routes it again, then repairs slews and hold once more and
+routes only the changed nets). `make abstract-cluster` and `make abstract-hub` write
 the partitions' LEF and Liberty views from the routed database, one
 session a corner. `make scan-sim-sic_cluster`, `scan-sim-sic_hub` and
 `scan-sim-top` simulate shift through every chain on the final netlists.
