@@ -98,7 +98,9 @@ foreach name [dict keys $reroute] {
   }
 }
 puts "ECO: slew repair, [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $reroute] nets routed again"
-global_route -end_incremental -allow_congestion
+# The congestion report is named: without a name, the incremental route of
+# run route14 wrote it into the project's root under a control character.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_slew_congestion.rpt
 
 # Fill and routing as in the route stage, with twelve router rounds.
 set fill_cells {}
