@@ -611,3 +611,53 @@ with taps and repair buffers, macros excluded.
      - 0 router
      - not counted
      - ``route12.rst``
+   * - route13 trials
+     - ``sic_top``
+     - route12's ECO database with the slew and hold pass (commits 189d3ac and earlier drafts); final stage only
+     - +31.2 (final)
+     - 0
+     - +10.0 (final)
+     - not counted
+     - 1 router (6 rounds), 0 (12 rounds)
+     - not counted
+     - ``route13.rst``
+   * - route13
+     - ``sic_hub``
+     - ``make signoff`` from commit 5fdfabd, stopped after the partitions' flows; the ECO stage's swaps left 7 pins over the slew limit
+     - +5.0 (ECO stage)
+     - 0
+     - +9.7 (ECO stage)
+     - not counted
+     - 0 router
+     - not counted
+     - ``route13.rst``
+   * - route14
+     - ``sic_cluster``
+     - ``make signoff`` from commit 8844b88; sign-off ``SIGNOFF PASS``
+     - +6.8
+     - 0
+     - +7.4
+     - not counted
+     - 0 router
+     - 5,969
+     - ``route14.rst``
+   * - route14
+     - ``sic_hub``
+     - ECO slew repair on the routed database (commit 8844b88); sign-off ``SIGNOFF PASS`` with ``--record``
+     - +5.3
+     - 0
+     - +9.9
+     - not counted
+     - 0 router
+     - 8,953
+     - ``route14.rst``
+   * - route14
+     - ``sic_top``
+     - tie cell per load, second ECO pass with slew repair and halfway splits (commit 8844b88); sign-off without a verdict by landing (DRC still ran)
+     - -26.8 (final), recovery -28.0 (sign-off; setup passes)
+     - -56.9 (final), -60.6 (sign-off)
+     - +9.8 (final), passes at every corner (sign-off)
+     - not counted
+     - 2 router after the ECO stage, 1 short in sign-off (keep-out)
+     - not counted
+     - ``route14.rst``

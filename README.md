@@ -7,47 +7,45 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_top routed](runs/route12_sic_top.png)
+![sic_top routed](runs/route14_sic_top.png)
 
-*`sic_top` of run route12: the partitions with their SRAMs, the keep-out
+*`sic_top` of run route14: the partitions with their SRAMs, the keep-out
 and its halo, the pins by interface and the exchange stations.*
 
 ## Status
 
 The design is **not signed off**. Release 1.0 is run release1: one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-6066dec, with an empty `build/` (record: `runs/release1.rst`). Since then
-run route12 rebuilt the hub and the top from commit bcdc04d on the fixes
-below (record: `runs/route12.rst`; the cluster's databases were reused,
-since nothing of its flow changed). Route12 is not a release. The figures
-below name their run.
+6066dec, with an empty `build/` (record: `runs/release1.rst`). The latest
+run is route14, `make signoff` from commit 8844b88 in a clone of its own
+(record: `runs/route14.rst`; it is not a release). The figures below name
+their run.
 
-| Level | Verdict in run release1 | Verdict in run route12 |
-| --- | --- | --- |
-| `sic_cluster` | `SIGNOFF PASS` (28 checks passed) | `SIGNOFF PASS` (29 checks passed) |
-| `sic_hub` | `SIGNOFF OPEN`: open on electrical (15 slews, one merged register) | `SIGNOFF OPEN`: 28 passed, open on electrical (output pin slews) |
-| `sic_top` | `SIGNOFF OPEN` in run release1b: open on routing, ir, lvs, electrical, levels | `SIGNOFF FAIL`: 23 passed; failed on slack (hold -13.0 ps), rebuilt (`views/` held release1's views) and record (cell area 3.4% over the recorded figure), and on routing, ir and lvs only because their pending rows had nothing left under them; open on electrical, levels |
+| Level | Release1 | Route12 (commit bcdc04d) | Route14 (commit 8844b88) |
+| --- | --- | --- | --- |
+| `sic_cluster` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed) |
+| `sic_hub` | `SIGNOFF OPEN` (slews) | `SIGNOFF OPEN` (output pin slews) | `SIGNOFF PASS` (28 passed; its figures recorded with `--record`) |
+| `sic_top` | `SIGNOFF OPEN` (release1b) | `SIGNOFF FAIL` (hold -13.0 ps, views, record) | no verdict by landing: the sign-off's DRC still ran; open on electrical, slack (recovery -28.0 ps), rebuilt; failed on clocks (port skew) and routing (1 short in the keep-out); 24 other checks passed, LVS and IR among them |
 
 Closed:
 
-- `sic_cluster` is signed off (release1 and route12).
-- Top routing, LVS and IR (route12): no router violation (4 in release1),
-  LVS clean (1 short in release1), static drop VDD 2.19% and VSS 1.98%
-  against 2.4% (VSS 2.88% in release1). The rail stacks under the M7
-  straps are two cuts wide, and the cluster grid's M6 pair straddles the
-  point where the clusters' current is fed.
-- The hub's 40-pin damping-factor net: synthesis had merged the eight
-  units' equal registers into one flop; each unit now keeps its own
-  (route12).
-- Setup at every level: cluster +5.5 ps (release1), hub +5.0 ps, top
-  +35.5 ps (route12). Hold of the partitions: cluster +7.6 ps, hub +12.6 ps.
-- Clock port skew at the top: 26.0 ps against 50.85 ps (route12).
-- DRC of every level: nothing beyond a stock block's (the top in the 403 of its 2,014 windows that the deck ran, route12).
-- The keep-out and its halo hold no cell and no M1 to M7 shape; the
-  top's LEF abstract leaves M1 to M7 free over them (route12's routed
-  floorplan check: 24 passed, utilization not checked).
+- Both partitions are signed off in route14. The hub's slews are closed:
+  every output port is driven by a buffer at its pin, and the ECO stage
+  repairs pins over the slew limit with buffers on the routed database
+  and routes only the changed nets (78 pins over the limit before the
+  repair, none after). Hub: setup +5.3 ps, hold +9.9 ps, IR 0.32%,
+  36.26 mW. Cluster: setup +6.8 ps, hold +7.4 ps, IR 0.32%, 34.29 mW.
+- Top hold: the ECO stage's second pass repairs hold on the rerouted top
+  and routes only the changed nets; hold passes at every corner in
+  route14's sign-off (-13.0 ps in route12's), and flat hold passes.
+- Top routing, LVS and IR in route12: no router violation, LVS clean,
+  static drop VDD 2.19% and VSS 1.98% against 2.4% (route14: see Open).
+- The keep-out and its halo held no cell and no M1 to M7 shape in route12
+  (routed floorplan check: 24 passed, utilization not checked); the top's
+  LEF abstract leaves M1 to M7 free over them.
 - Size, die-area goals, coverage, mutants, bench, equivalence, crossings
-  and gate-level simulation pass at every level (route12).
+  and gate-level simulation pass at every level (route12; partitions
+  route14).
 - Scan shift through every chain: cluster 4 chains (1,181 cycles), hub 4
   chains (1,357 cycles), top 24 chains (1,973 cycles); the four-state run
   passes (route12).
@@ -57,22 +55,25 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Top hold: -13.0 ps at SS on scan-in pins of the egress records in
-  route12, after the ECO stage had routed the whole top again, so flat
-  hold fails too (-12.1 ps at FF; flat setup +5.0 ps passes). The ECO
-  stage now repairs hold once more on the rerouted top and routes only the
-  changed nets (commit 1a43044); on route12's database the final stage then
-  read +10.0 ps. Not yet through sign-off.
-- Hub slews: 126 output pins over their 300 ps budget at SS (route12), since
-  the outputs are driven through up to 44 fF of the hub's own wire, and 4
-  pins of one SRAM write-enable net. Every partition output now gets a
-  buffer at its pin (commit 557e45d), not yet through sign-off. So the
-  top's `levels` check is open too.
-- Top slews: 14 pins over 320 ps at SS (worst 428.5 ps at a cluster
-  input pin, which the partition views now limit), 2 at TT and FF
-  (route12).
-- The committed views are route12's. The changes above alter them, so the
-  top's `rebuilt` check fails until they are committed from the next run.
+- Top recovery: -28.0 ps at SS in route14's sign-off (3 of 16 endpoints),
+  from the external reset `rst_n` to the core reset flop, which the
+  placement put east of the hub once each tie-cell load had a tie cell of
+  its own (in route12 it sat beside the reset synchronizer); two partition
+  reset stages miss by 15 ps. Setup and hold pass at every corner in
+  route14 (hold -13.0 ps in route12), and flat hold at FF passes; flat
+  setup at SS reads the same -28.0 ps (every partition boundary passes).
+- Top port skew: 76.3 ps at SS against 50.85 ps in route14 (26.0 ps in
+  route12): 43 port registers of the ingress slice come early, and the ECO
+  stage's two padding buffers did not bring them within the limit.
+- Top routing: in route14 one clock net from a tree repeater just north of
+  the keep-out to a padding buffer just south of it runs on M3 through
+  the keep-out (two shorts with the blockage). The crossing step moves
+  clock repeaters across the hub, not across the keep-out.
+- Top slews: 16 pins over 320 ps at SS in route14's sign-off, 15 of them
+  on the egress select nets (worst 355.6 ps), which the ECO pass's repair
+  reads but does not buffer (14 in route12).
+- The committed views are route12's; the top's `rebuilt` check fails until
+  they are committed from a run of the same flow.
 - The top's mutant run has one survivor (a partition reset stage left
   without its asynchronous clear). It gives one partition one more cycle
   inside a core reset; no port behaviour was found that shows it, and the
@@ -85,17 +86,17 @@ Open (each with its figure in `signoff/pending`):
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, release1 |
 | Exchange round trip | at most 9 cycles | 9 (the bench's exchange round-trip measurement) | signoff `bench`, release1 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +5.5 ps (release1); hub +5.0 ps, top +35.5 ps (route12) | release1, route12 |
-| Hold, extracted, every corner | 0 ps or more | cluster +7.6 ps (release1); hub +12.6 ps, top -13.0 ps (route12; +10.0 ps in the flow's final report after the ECO's new hold pass, not yet through sign-off) | release1, route12 |
-| Flat setup and hold, both levels | as above | setup +5.0 ps at SS; hold -12.1 ps at FF, which is the top's own hold miss (every partition boundary passes, the least by 12.2 ps) | route12, `make flat-timing` |
+| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +6.8 ps, hub +5.3 ps, top setup passes and recovery -28.0 ps (route14 sign-off; top +35.5 ps in route12) | route12, route14 |
+| Hold, extracted, every corner | 0 ps or more | cluster +7.4 ps, hub +9.9 ps, top passes at every corner (route14 sign-off; top -13.0 ps in route12) | route12, route14 |
+| Flat setup and hold, both levels | as above | setup -28.0 ps at SS, the top's own recovery miss (every partition boundary passes, the least by 44.2 ps); hold 0.0 ps at FF, passes (boundaries at least 11.9 ps) | route14, the `make flat-timing` script on route14's sign-off runs |
 | Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494 (release1), 65,270 and 26,178 synthesized (route12) | release1, route12 |
 | Size limit (1.5 x locked cells, the synthesized counts at RTL freeze rounded up) | cluster 63,000, hub 99,000, top 33,000 | pass at every level | release1 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 (goals 197,759, 18,695 and 30,605 um2 pass) | release1 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.37% (release1), hub 0.33%; top VDD 2.19%, VSS 1.98% (route12) | release1, route12 |
-| Routing | no violation | 0 at every level (cluster release1, hub and top route12) | release1, route12 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.32%, hub 0.32% (route14); top VDD 2.19%, VSS 1.98% (route12) | route12, route14 |
+| Routing | no violation | 0 in both partitions (route14) and at the top in route12; 2 shorts of one clock net in the keep-out at the top in route14 | route12, route14 |
 | DRC, LVS | no class beyond a stock block's | DRC passes at every level (the top in the 403 of 2,014 windows that the deck ran); LVS passes at every level | release1, route12 |
-| Slew | 320 ps | cluster pass; hub 126 output pins over its own 300 ps budget (up to 481.1 ps) and 4 other pins at SS; top 14 pins at SS | release1, route12 |
+| Slew | 320 ps | cluster and hub pass, the hub's outputs within their own 300 ps; top 16 pins at SS (route14 sign-off; 14 in route12) | route14 |
 | RTL coverage | 90% lines and branches | top 99.6% and 99.5% | signoff `coverage`, release1 |
 | Mutants | the command's bar | pass (top 96.7%, one survivor listed above) | signoff `mutants`, release1 |
 
