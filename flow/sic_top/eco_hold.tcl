@@ -30,6 +30,8 @@ global_route -start_incremental
 remove_fillers
 lassign [snapshot] cells_before
 set pins_before [net_pins]
+# The port registers' taps are measured again on the rerouted clock.
+puts "ECO: padding buffers in front of early port-register taps after the reroute: [pad_port_taps]"
 # The margins are smaller than the first pass's 15%, since only the new
 # repeaters' wires are routed after this repair and every other wire is read
 # from its extracted route.
@@ -45,6 +47,17 @@ foreach blockage [$block getBlockages] {
   }
 }
 split_repeater_nets $work/slew_after_repair.rpt $obstacle_boxes
+source flow/sic_top/eco_fanout.tcl
+split_fanout_nets $work/slew_after_split.rpt $obstacle_boxes
+
+# SETUP
+# The reroute of the first pass can lengthen long nets: in run route14 the
+# recovery path from rst_n to core_rst_n went from at least +8.9 ps on the
+# route stage's wires to -26.7 ps at SS after it, through the hub crossing
+# buffer crossing_2916344 (a BUFx4f driving 24.5 fF, 92.5 ps). Setup is
+# repaired here on the extracted wires, in the functional mode, with a small
+# margin, since only the changed nets are routed again.
+repair_timing -setup -setup_margin 5 -max_passes 10
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 10} message]} {
   puts "hold repair stopped: $message"

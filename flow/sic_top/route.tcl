@@ -35,6 +35,8 @@ puts "port buffers inserted: $count"
 # gave the routed clock a detour that made the egress's taps late, and the
 # ECO stage then repaired 125 ps of false hold misses (run route11).
 source flow/sic_top/crossings.tcl
+source flow/sic_top/clock_detour.tcl
+puts "clock repeaters moved beside the keep-out: [detour_keepout_clocks $keepout_box]"
 detailed_placement
 
 # GLOBAL ROUTE
