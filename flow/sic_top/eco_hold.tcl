@@ -119,4 +119,4 @@ check_placement
 # Twelve rounds, as in the full reroute above: with six, one short of a
 # rerouted egress net to a VSS via stack on M3 was left (trial on route12's
 # ECO database: 925, 48, 34, 2, 1, 1 violations).
-detailed_route -output_drc $build/reports/6_eco_hold_drc.rpt -droute_end_iter 11 -verbose 1
+eco_detailed_route $build/reports/6_eco_hold_drc.rpt $build/reports/6_eco_hold_congestion.rpt 12
