@@ -95,6 +95,10 @@ KLAYOUT_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
   $(ASAP7_DIR)/lef/fakeram_256x128.lef
 CELL_GDS = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# KLayout reads by default every LEF file in the DEF's folder as well as those
+# listed. The top's folder holds its own LEF abstract once its views are
+# written, and a GDS made after them stopped on a second MACRO sic_top (run
+# route15), so only the listed files are read.
 define gds
 $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb $(3)
 	mkdir -p $(BUILD_ROOT)/$(1)/objects
@@ -103,6 +107,7 @@ $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb $(3)
 	  --output $(BUILD_ROOT)/$(1)/objects/klayout.lyt \
 	  --lef-files $(BUILD_ROOT)/$(1)/objects/klayout_tech.lef $(KLAYOUT_LEFS) $(2) \
 	  --reference-dir $(BUILD_ROOT)/$(1)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(BUILD_ROOT)/$(1)/objects/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD_ROOT)/$(1)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(BUILD_ROOT)/$(1)/objects/klayout.lyt -rd layer_map="" \
