@@ -39,8 +39,10 @@ xcheck-fault:
 # level, so that a run repeats. The top's views that sign-off compares with
 # views/ are made before its run. The own checks that read only the databases
 # run beside the top's sign-off, while flat timing and the rest of the hand-off
-# read the runs' parasitics and come after it.
-SIGNOFF_JOBS ?= 8
+# read the runs' parasitics and come after it. The top's sign-off, whose DRC took
+# about two hours at 8 cores in runs route14 and route15, has 11 cores; the checks
+# beside it take the rest for their first quarter hour.
+SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 CLUSTER_THREADS ?= 6
 HUB_THREADS ?= 8

@@ -110,9 +110,10 @@ foreach name [dict keys $reroute] {
   incr changed
 }
 puts "ECO: slew and hold pass, [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, $changed nets routed again"
-# The congestion report is named: without a name, the incremental route of
-# run route14 wrote it into the project's root under a control character.
+# The congestion report is named, and a stray one is moved to that name
+# (flow/sic_top/eco_route.tcl).
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_hold_congestion.rpt
+adopt_stray_report $build/reports/6_eco_hold_congestion.rpt
 filler_placement $fill_cells
 global_connect
 check_placement

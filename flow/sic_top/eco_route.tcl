@@ -1,3 +1,20 @@
+# STRAY CONGESTION REPORTS
+# The incremental global route ignores the report name that it is given and
+# writes its congestion report under the name left from the session's first
+# full global route, which by then points at freed memory: run route15 found
+# a file named by the byte 0x04 in the project's root, holding the report of
+# the second ECO pass. (Naming the report at -end_incremental, commit
+# 4b38692, did not help.) Such a file, named by control bytes, is moved to
+# the report that was asked for.
+proc adopt_stray_report {report} {
+  foreach file [glob -nocomplain -types f -directory [pwd] *] {
+    if {[regexp {[\x00-\x1f\x7f]} [file tail $file]]} {
+      file rename -force $file $report
+      puts "ECO: stray congestion report moved to $report"
+    }
+  }
+}
+
 # DETAILED ROUTE OF AN ECO, WITH PINS THAT LOSE THEIR ACCESS POINT
 # A trial of the ECO stage's second pass on run route14's database stopped in
 # the router's first round with DRT-1231: the SI pin of an egress register,
@@ -40,6 +57,7 @@ proc eco_detailed_route {drc_report congestion_report rounds} {
       }
     }
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    adopt_stray_report $congestion_report
     puts "ECO: $pin_name had no access point; $unrouted nets of its cell unrouted, routing again (attempt [expr {$attempts + 1}])"
   }
 }
