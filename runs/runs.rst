@@ -661,3 +661,33 @@ with taps and repair buffers, macros excluded.
      - 2 router after the ECO stage, 1 short in sign-off (keep-out)
      - not counted
      - ``route14.rst``
+   * - route15
+     - ``sic_cluster``
+     - ``make signoff SIGNOFF_FLAGS=--record`` from commit fe97d1c (database of route14); sign-off ``SIGNOFF PASS``
+     - +6.8
+     - 0
+     - +7.4
+     - not counted
+     - 0 router
+     - 5,969
+     - ``route15.rst``
+   * - route15
+     - ``sic_hub``
+     - as above (database of route14); sign-off ``SIGNOFF PASS``
+     - +5.3
+     - 0
+     - +9.9
+     - not counted
+     - 0 router
+     - 8,953
+     - ``route15.rst``
+   * - route15
+     - ``sic_top``
+     - port-register padding by the timer's names in both ECO passes, many-load split, setup repair in the second pass, clock repeater moved beside the keep-out (commit 206c499); sign-off run again by hand at commit 5b359aa: ``SIGNOFF PASS``
+     - +21.0 (sign-off), +21.9 (final); flat +5.7
+     - 0
+     - +9.0 (sign-off, FF); flat +6.8
+     - not counted
+     - 0 router, DRC passes
+     - 5,110
+     - ``route15.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 sic_cluster,bench_exchange_round_trip_cycles,9
 sic_cluster,bench_sc_symbol_cycles,48
-sic_cluster,cell_area_um2,5952.15
+sic_cluster,cell_area_um2,5968.89
 sic_cluster,core_area_um2,17865.9
 sic_cluster,die_area_um2,18694.2
 sic_cluster,excepted_endpoints,0
 sic_cluster,exceptions,1
-sic_cluster,hold_slack_ns,0.0076
+sic_cluster,hold_slack_ns,0.007411
 sic_cluster,period_ns,1.017
-sic_cluster,power_mw,34.28
-sic_cluster,setup_slack_ns,0.005482
+sic_cluster,power_mw,34.2881
+sic_cluster,setup_slack_ns,0.006794
 sic_cluster,synth_cells,41494
 sic_cluster,timed_endpoints,18998
-sic_cluster,wire_length_um,217517
+sic_cluster,wire_length_um,218183
 sic_hub,bench_exchange_round_trip_cycles,9
 sic_hub,bench_sc_symbol_cycles,48
 sic_hub,cell_area_um2,8953.2
@@ -29,16 +29,16 @@ sic_hub,timed_endpoints,25686
 sic_hub,wire_length_um,601083
 sic_top,bench_exchange_round_trip_cycles,9
 sic_top,bench_sc_symbol_cycles,48
-sic_top,cell_area_um2,4964.33
+sic_top,cell_area_um2,5109.58
 sic_top,core_area_um2,195814
 sic_top,die_area_um2,197758
 sic_top,excepted_endpoints,256
 sic_top,exceptions,8
-sic_top,hold_slack_ns,0.003686
+sic_top,hold_slack_ns,0.008968
 sic_top,max_delays_ns,11.017
 sic_top,period_ns,1.017
-sic_top,power_mw,189.775
-sic_top,setup_slack_ns,0.045244
+sic_top,power_mw,190.923
+sic_top,setup_slack_ns,0.020983
 sic_top,synth_cells,26178
 sic_top,timed_endpoints,29114
-sic_top,wire_length_um,507569
+sic_top,wire_length_um,551726

@@ -7,98 +7,91 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_top routed](runs/route14_sic_top.png)
+![sic_top routed](runs/route15_sic_top.png)
 
-*`sic_top` of run route14: the partitions with their SRAMs, the keep-out
+*`sic_top` of run route15: the partitions with their SRAMs, the keep-out
 and its halo, the pins by interface and the exchange stations.*
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is run release1: one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-6066dec, with an empty `build/` (record: `runs/release1.rst`). The latest
-run is route14, `make signoff` from commit 8844b88 in a clone of its own
-(record: `runs/route14.rst`; it is not a release). The figures below name
-their run.
+Every level reaches `SIGNOFF PASS` in run route15, but the design is **not
+released**: route15 is not one `make signoff` from an empty `build/`.
+Release 1.0 is still run release1 (`make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 6066dec, record `runs/release1.rst`).
 
-| Level | Release1 | Route12 (commit bcdc04d) | Route14 (commit 8844b88) |
+Route15 (record `runs/route15.rst`) ran `make signoff SIGNOFF_FLAGS=--record`
+in a clone of its own, its build seeded from run route14, so that only the
+stages whose inputs' content had changed ran again (the partitions from
+their ECO stage, which wrote the same databases as route14; the top from
+its route stage). The flow's last commit in that run is 206c499. The top's
+sign-off in the make was stopped once its timing checks had failed only on
+stale pending rows; the top's views were committed and those rows removed
+(commit 5b359aa, same flow inputs), and the top's sign-off was run again
+by hand at that commit.
+
+| Level | Release1 | Route14 (commit 8844b88) | Route15 (flow of commit 206c499) |
 | --- | --- | --- | --- |
-| `sic_cluster` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed) |
-| `sic_hub` | `SIGNOFF OPEN` (slews) | `SIGNOFF OPEN` (output pin slews) | `SIGNOFF PASS` (28 passed; its figures recorded with `--record`) |
-| `sic_top` | `SIGNOFF OPEN` (release1b) | `SIGNOFF FAIL` (hold -13.0 ps, views, record) | no verdict by landing: the sign-off's DRC still ran; open on electrical, slack (recovery -28.0 ps), rebuilt; failed on clocks (port skew) and routing (1 short in the keep-out); 24 other checks passed, LVS and IR among them |
+| `sic_cluster` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed, recorded) |
+| `sic_hub` | `SIGNOFF OPEN` (slews) | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed, recorded) |
+| `sic_top` | `SIGNOFF OPEN` (release1b) | no verdict by landing; open on slews, recovery and views, failed on port skew and one short in the keep-out | `SIGNOFF PASS` (30 passed, recorded; the run by hand at commit 5b359aa) |
 
-Closed:
+Closed in route15:
 
-- Both partitions are signed off in route14. The hub's slews are closed:
-  every output port is driven by a buffer at its pin, and the ECO stage
-  repairs pins over the slew limit with buffers on the routed database
-  and routes only the changed nets (78 pins over the limit before the
-  repair, none after). Hub: setup +5.3 ps, hold +9.9 ps, IR 0.32%,
-  36.26 mW. Cluster: setup +6.8 ps, hold +7.4 ps, IR 0.32%, 34.29 mW.
-- Top hold: the ECO stage's second pass repairs hold on the rerouted top
-  and routes only the changed nets; hold passes at every corner in
-  route14's sign-off (-13.0 ps in route12's), and flat hold passes.
-- Top routing, LVS and IR in route12: no router violation, LVS clean,
-  static drop VDD 2.19% and VSS 1.98% against 2.4% (route14: see Open).
-- The keep-out and its halo held no cell and no M1 to M7 shape in route12
-  (routed floorplan check: 24 passed, utilization not checked); the top's
-  LEF abstract leaves M1 to M7 free over them.
-- Size, die-area goals, coverage, mutants, bench, equivalence, crossings
-  and gate-level simulation pass at every level (route12; partitions
-  route14).
-- Scan shift through every chain: cluster 4 chains (1,181 cycles), hub 4
-  chains (1,357 cycles), top 24 chains (1,973 cycles); the four-state run
-  passes (route12).
-- The hand-off views of the top (`views/`, from route12): LEF abstract with
-  M1 to M7 free over the keep-out, Liberty at SS, TT and FF with a 320 ps
-  limit on every input, resolved SDC per level and mode, pin maps.
+- Top port skew: 32.5 ps at SS against 50.85 ps (76.3 ps in route14). The
+  ECO stage's padding of early port-register taps missed every register of
+  a bus (it looked them up by the timer's names in the database); it now
+  finds them and runs again after the first pass's reroute.
+- Top slews: no pin over 320 ps at any corner (16 in route14). Nets of
+  many loads that stay over the limit after the repair get a second buffer
+  at the centre of their far loads.
+- Top recovery from `rst_n`: +35.6 ps at SS (-28.0 ps in route14), by a
+  setup repair on the extracted wires in the ECO stage's second pass.
+- Top routing: 0 violations, LVS passes, and no cell and no M1 to M7 net
+  shape in the keep-out and its halo (routed floorplan check 24 passed); a
+  tree repeater whose net crossed the keep-out now stands beside it.
+- Top setup +21.0 ps at SS, hold +9.0 ps at FF; flat timing of both levels
+  passes: setup +5.7 ps at SS, hold +6.8 ps at FF (every partition
+  boundary at least +43.7 ps setup, +8.7 ps hold).
+- Static IR drop of the top VDD 2.19%, VSS 1.98% against 2.4%; DRC passes
+  (the 403 of 2,014 windows that the deck ran, markers only in the 16 rules
+  that stock blocks break too).
+- Scan shift through every chain (top 24 chains) and the four-state run
+  pass on route15's netlists.
+- `views/` hold route15's views (the Liberty views are new; the LEF
+  abstract and pin maps equal route12's), and the top's `rebuilt` check
+  passes against them.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- Top recovery: -28.0 ps at SS in route14's sign-off (3 of 16 endpoints),
-  from the external reset `rst_n` to the core reset flop, which the
-  placement put east of the hub once each tie-cell load had a tie cell of
-  its own (in route12 it sat beside the reset synchronizer); two partition
-  reset stages miss by 15 ps. Setup and hold pass at every corner in
-  route14 (hold -13.0 ps in route12), and flat hold at FF passes; flat
-  setup at SS reads the same -28.0 ps (every partition boundary passes).
-- Top port skew: 76.3 ps at SS against 50.85 ps in route14 (26.0 ps in
-  route12): 43 port registers of the ingress slice come early, and the ECO
-  stage's two padding buffers did not bring them within the limit.
-- Top routing: in route14 one clock net from a tree repeater just north of
-  the keep-out to a padding buffer just south of it runs on M3 through
-  the keep-out (two shorts with the blockage). The crossing step moves
-  clock repeaters across the hub, not across the keep-out.
-- Top slews: 16 pins over 320 ps at SS in route14's sign-off, 15 of them
-  on the egress select nets (worst 355.6 ps), which the ECO pass's repair
-  reads but does not buffer (14 in route12).
-- The committed views are route12's; the top's `rebuilt` check fails until
-  they are committed from a run of the same flow.
+- A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout with an empty `build/`. At route15's stage times it takes longer
+  than one working session (see `runs/route15.rst`).
 - The top's mutant run has one survivor (a partition reset stage left
   without its asynchronous clear). It gives one partition one more cycle
   inside a core reset; no port behaviour was found that shows it, and the
   bench may not watch a partition's pin (see the testbench notes).
 - No signal can leave the keep-out: the M8/M9 mesh leaves no legal track
   over it (see the integration notes). This needs a grid change agreed
-  with the chip.
+  with the chip (`signoff/pending`).
+- The integration notes' figures are still those of release1.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, release1 |
 | Exchange round trip | at most 9 cycles | 9 (the bench's exchange round-trip measurement) | signoff `bench`, release1 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +6.8 ps, hub +5.3 ps, top setup passes and recovery -28.0 ps (route14 sign-off; top +35.5 ps in route12) | route12, route14 |
-| Hold, extracted, every corner | 0 ps or more | cluster +7.4 ps, hub +9.9 ps, top passes at every corner (route14 sign-off; top -13.0 ps in route12) | route12, route14 |
-| Flat setup and hold, both levels | as above | setup -28.0 ps at SS, the top's own recovery miss (every partition boundary passes, the least by 44.2 ps); hold 0.0 ps at FF, passes (boundaries at least 11.9 ps) | route14, the `make flat-timing` script on route14's sign-off runs |
+| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +6.8 ps, hub +5.3 ps, top +21.0 ps (recovery from `rst_n` +35.6 ps) | route15 sign-off |
+| Hold, extracted, every corner | 0 ps or more | cluster +7.4 ps, hub +9.9 ps, top +9.0 ps (FF) | route15 sign-off |
+| Flat setup and hold, both levels | as above | setup +5.7 ps at SS (the top's recovery path from `core_rst_n`; every partition boundary at least +43.7 ps); hold +6.8 ps at FF (boundaries at least +8.7 ps) | route15, `make flat-timing` |
 | Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494 (release1), 65,270 and 26,178 synthesized (route12) | release1, route12 |
 | Size limit (1.5 x locked cells, the synthesized counts at RTL freeze rounded up) | cluster 63,000, hub 99,000, top 33,000 | pass at every level | release1 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
 | Die | 1.4:1, never grows | 526.2 x 375.8 um; cluster 104.3 x 179.3, hub 125.4 x 244.1 (goals 197,759, 18,695 and 30,605 um2 pass) | release1 |
-| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.32%, hub 0.32% (route14); top VDD 2.19%, VSS 1.98% (route12) | route12, route14 |
-| Routing | no violation | 0 in both partitions (route14) and at the top in route12; 2 shorts of one clock net in the keep-out at the top in route14 | route12, route14 |
-| DRC, LVS | no class beyond a stock block's | DRC passes at every level (the top in the 403 of 2,014 windows that the deck ran); LVS passes at every level | release1, route12 |
-| Slew | 320 ps | cluster and hub pass, the hub's outputs within their own 300 ps; top 16 pins at SS (route14 sign-off; 14 in route12) | route14 |
-| RTL coverage | 90% lines and branches | top 99.6% and 99.5% | signoff `coverage`, release1 |
-| Mutants | the command's bar | pass (top 96.7%, one survivor listed above) | signoff `mutants`, release1 |
+| Static IR drop | 0.6% in each partition, 2.4% at the top | cluster 0.32%, hub 0.32%, top VDD 2.19%, VSS 1.98% | route15 sign-off |
+| Routing | no violation | 0 at every level; no cell and no M1 to M7 net shape in the keep-out and its halo | route15 sign-off, routed floorplan check |
+| DRC, LVS | no class beyond a stock block's | DRC passes at every level (the top in the 403 of 2,014 windows that the deck ran); LVS passes at every level | route15 sign-off |
+| Slew | 320 ps | no pin over at any level or corner (top worst 314.4 ps at SS) | route15 sign-off |
+| RTL coverage | 90% lines and branches | top 99.6% and 99.5%, cluster 99.6% and 99.0%, hub 100% | signoff `coverage`, route15 |
+| Mutants | the command's bar | pass (top 96.7%, one survivor listed above; cluster 90.0%, hub 100%) | signoff `mutants`, route15 |
 
 Every figure names its run. Run records are in `runs/` (`runs/runs.rst`
 is the table, `runs/release1.rst` the release and `runs/history.rst` the
@@ -141,10 +134,10 @@ coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top, and the LEF check's own test (a
 small abstract that must pass and one with an obstruction over the
-keep-out that must fail). A run in a fresh clone of commit 518761d, with
-an empty `HOME`, passed in 6 minutes 45 seconds on 15 cores, beside a hub
-flow at 4 threads (13 minutes 12 seconds at commit 1d9ecda beside the
-top's sign-off run).
+keep-out that must fail). A run in a fresh clone of commit 52fc1ec, with
+an empty `HOME`, passed in 7 minutes 31 seconds on 15 cores, beside the
+top's sign-off run of route15 (6 minutes 45 seconds at commit 518761d
+beside a hub flow at 4 threads).
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
