@@ -17,9 +17,12 @@ The three are identical files, because the kit has one set of extraction
 rules. What the ports and registers do is in the interface description,
 and the function in the specification.
 
-The block is **not signed off**. The open items are listed at the end.
-Every measured figure in these notes comes from run release1, a clean
-``make signoff`` at commit 6066dec, unless the text names run route11.
+The block is **not signed off**: its last release is release1. Run
+route15, which is not a release, reached ``SIGNOFF PASS`` at every level,
+and ``views/`` hold its views; the section Views of run route15 gives the
+figures of those views that differ. Every other measured figure in these
+notes comes from run release1, a clean ``make signoff`` at commit 6066dec,
+unless the text names run route11. The open items are listed at the end.
 
 Floorplan
 ---------
@@ -543,6 +546,73 @@ The chip times scan shift as follows:
   simulation of the routed netlists passed through all 24 chains with
   1,973 cycles in run release1, without back-annotated delays.
 
+Views of run route15
+--------------------
+
+The Liberty views in ``views/`` come from run route15 (flow of commit
+206c499, ``runs/route15.rst``); the LEF abstract and the pin maps are the
+same files as before. Route15's top sign-off (``SIGNOFF PASS``, 30 checks)
+gives these figures in place of release1's. The clock trees grew by the
+ECO stage's padding buffers, so the insertion delay that the chip's
+interface registers must match is larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run route15, mode ``func``)
+     - ``clk``
+     - ``pclk``
+   * - Insertion delay (mean arrival at the registers), SS / TT / FF
+     - 486.6 / 374.3 / 310.6 ps
+     - 86.4 / 62.9 / 50.6 ps
+   * - Earliest and latest register, SS
+     - 454.1 and 516.3 ps
+     - 82.9 and 88.9 ps
+   * - Spread over all registers, SS / TT / FF
+     - 62.2 / 57.2 / 63.9 ps
+     - 6.1 / 6.3 / 6.9 ps
+   * - Worst port register from the mean, SS / TT / FF (limit)
+     - 32.5 / 29.9 / 33.7 ps (50.85 ps)
+     - 3.5 / 3.6 / 4.0 ps (500 ps)
+   * - Worst clock pin slew at TT, both trees (limit 60 ps)
+     - 43.9 ps
+     -
+
+Worst slack by interface, setup at SS and hold at FF, from the path of
+each endpoint that the sign-off's timer reports (run route15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS
+     - Hold at FF
+   * - Ingress
+     - +233.6 ps (to ``in_ready``); from the data pins +258.8 ps
+     - +25.1 ps
+   * - Priors
+     - +173.0 ps (``prior_valid``)
+     - +13.1 ps
+   * - LLRs
+     - +21.0 ps (``llr_ready`` to the LLR output register)
+     - +15.2 ps
+   * - APB
+     - +4,971.4 ps
+     - +12.4 ps
+   * - Scan in ``func`` mode
+     - +43.0 ps (``scan_in[7]`` to the hub)
+     - +20.1 ps
+   * - ``rst_n``, ``presetn`` (recovery)
+     - +35.6 ps and +911.1 ps
+     -
+
+Setup and hold inside the top pass at every corner (setup +21.0 ps at SS,
+hold +9.0 ps at FF, both the worst of the block). Flat timing of both
+levels on the handed-over SDC passes with +5.7 ps setup at SS and +6.8 ps
+hold at FF. No pin is over the 320 ps slew limit, the top's static drop is
+VDD 2.19% and VSS 1.98%, and its power at TT is 190.9 mW, 173.4 mW of it in
+the five partitions (each counted with the power of its own sign-off run).
+
 Estimates, open items and the run behind the figures
 ----------------------------------------------------
 
@@ -600,5 +670,6 @@ A signal of the chip has no path into the keep-out (row
 and M9 mesh leaves no free track. A corridor needs a change to the
 block's grid and a new IR run, and is to be agreed with the chip team.
 
-The LEF abstract, the Liberty views, the SDC and the pin maps of the
-hand-off were written from the release1 databases.
+The release1 hand-off was written from the release1 databases. The
+committed ``views/`` hold run route15's views (see Views of run route15),
+and the items of the table above are closed in route15.

@@ -73,7 +73,8 @@ Open:
 - No signal can leave the keep-out: the M8/M9 mesh leaves no legal track
   over it (see the integration notes). This needs a grid change agreed
   with the chip (`signoff/pending`).
-- The integration notes' figures are still those of release1.
+- The integration notes give release1's figures, with a section on what
+  differs in route15's views (clock insertion delay, interface slacks).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
