@@ -104,6 +104,10 @@ passed`` (``record`` not applicable: the figures were written with
 figures (this run's ``--record`` lines): cluster setup +6.8 ps, hold
 +7.4 ps, 34.29 mW; hub setup +5.3 ps, hold +9.9 ps, 36.26 mW, 8,953.2 um2.
 
+Their layout pictures are route14's (``route14_sic_cluster.png``,
+``route14_sic_hub.png``), since their databases are the same; the top's is
+``route15_sic_top.png``.
+
 sic_top: the flow
 -----------------
 
