@@ -135,10 +135,9 @@ coverage and mutants, the cluster flow through global placement with its
 early sign-off run and the floorplan and scan check, and early runs and
 floorplan checks on the hub and the top, and the LEF check's own test (a
 small abstract that must pass and one with an obstruction over the
-keep-out that must fail). A run in a fresh clone of commit 52fc1ec, with
-an empty `HOME`, passed in 7 minutes 31 seconds on 15 cores, beside the
-top's sign-off run of route15 (6 minutes 45 seconds at commit 518761d
-beside a hub flow at 4 threads).
+keep-out that must fail). A run in a fresh clone of commit 6850684, with
+an empty `HOME`, passed in 6 minutes 23 seconds on 15 cores with no other
+run beside it.
 
 Other targets: `make cases` regenerates the vectors, `make bench` runs the
 bench through the sign-off command, `make xcheck` the four-state run
