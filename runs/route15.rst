@@ -238,6 +238,34 @@ parasitics, the handed-over SDC):
      - +6.8 ps (``FLAT PASS``)
      - u_cluster1 out +8.7 ps
 
+Repeatability
+-------------
+
+After the run, the cluster was built again from an empty folder in a clone
+of commit 184552f (``make final-cluster abstract-cluster
+OPENROAD_THREADS=6``), to see whether a clean release can reproduce the
+committed views. The floorplan and grid databases came out byte for byte
+equal to route15's (the synthesized netlist differs only in the clone's
+path in its ``src`` attributes), but the placement did not:
+
+.. code-block:: text
+
+   route15 (earlier session)  [INFO DPL-0020] Mirrored 12734 instances   HPWL after 179753.6 u
+   clean rebuild              [INFO DPL-0020] Mirrored 12732 instances   HPWL after 179753.8 u
+   again, same 3_pdn.odb      [INFO DPL-0020] Mirrored 12733 instances   HPWL after 179753.7 u
+   twice more, optimize_mirroring at one thread: 12733 and 12734, two different databases
+
+Every line of the placement log before ``optimize_mirroring`` is the same
+in all of them, so that command does not repeat, whatever its thread count.
+The tree stage without it, run twice from one placed database, wrote the
+same database both times. ``optimize_mirroring`` stands in the cluster's
+and the hub's placement, in the shared tree stage and in the top's
+placement and tree repair. A clean build therefore gives slightly
+different databases and timing views, and the top's ``rebuilt`` check
+cannot be expected to pass in a release against views committed from an
+earlier run. Not changed in this session: leaving the command out changes
+every level's results, which needs a new run.
+
 Not run or not checked
 ----------------------
 

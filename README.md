@@ -64,8 +64,13 @@ Closed in route15:
 Open:
 
 - A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout with an empty `build/`. At route15's stage times it takes longer
-  than one working session (see `runs/route15.rst`).
+  checkout with an empty `build/`. At route15's stage times it takes about
+  six hours.
+- The flow does not repeat exactly: `optimize_mirroring` mirrored 12,732,
+  12,733 and 12,734 cells in three placements of the cluster from one
+  database (`runs/route15.rst`, Repeatability). A clean build therefore
+  gives slightly different views, and the top's `rebuilt` check is not
+  expected to pass in a release until the flow repeats.
 - The top's mutant run has one survivor (a partition reset stage left
   without its asynchronous clear). It gives one partition one more cycle
   inside a core reset; no port behaviour was found that shows it, and the
