@@ -258,7 +258,13 @@ path in its ``src`` attributes), but the placement did not:
 Every line of the placement log before ``optimize_mirroring`` is the same
 in all of them, so that command does not repeat, whatever its thread count.
 The tree stage without it, run twice from one placed database, wrote the
-same database both times. ``optimize_mirroring`` stands in the cluster's
+same database both times, and the route stage, run twice at 4 threads
+from that tree database, routed alike (the same violations in every round:
+7,542, 1,149, 771, 185, 100, 48, 48, 0) and wrote the same DEF, although
+the two ``.odb`` files differ in their bytes. The clean rebuild of the
+cluster took 76 minutes to its views, and its LEF abstract and Liberty
+views differ from route15's (final stage: setup +7.2 ps against +6.5 ps,
+hold +7.4 ps in both). The ECO and final stages were not run twice. ``optimize_mirroring`` stands in the cluster's
 and the hub's placement, in the shared tree stage and in the top's
 placement and tree repair. A clean build therefore gives slightly
 different databases and timing views, and the top's ``rebuilt`` check
