@@ -197,7 +197,6 @@ if {[catch {repair_timing -hold -hold_margin 12} message]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-optimize_mirroring
 check_placement
 global_connect
 

@@ -27,8 +27,8 @@ stage_report 4_place_repaired {
 repair_timing -setup -max_passes 10
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it mirrors a different set of cells in each run, so the flow would not repeat.
 detailed_placement
-optimize_mirroring
 check_placement
 
 # SUPPLIES

@@ -576,7 +576,6 @@ puts "nets across the keep-out from north to south given a buffer beside it: $ve
 # of them found no free site (DPL-0036), so the legalizer may move a cell up
 # to 54 um.
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
 check_placement -verbose
 
 # SUPPLIES
