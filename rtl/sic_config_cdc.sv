@@ -31,6 +31,7 @@ module sic_config_cdc (
   logic [2:0]  snapshot_iterations;
   logic [4:0]  snapshot_damping;
   logic [15:0] snapshot_modulation;
+  logic        snapshot_sent;
   logic        start_transfer;
 
   // core side, declared here for the crossing
@@ -39,6 +40,7 @@ module sic_config_cdc (
   logic        armed;
   logic [1:0]  settle;
   logic        load;
+  logic        take;
   logic [1:0]  sticky_errors;
   logic [1:0]  error_events;
 
@@ -52,19 +54,22 @@ module sic_config_cdc (
   assign start_transfer = (acknowledge_synced == request_toggle);
   assign status_load    = (acknowledge_synced != acknowledge_seen);
 
+  // snapshot_sent marks a snapshot that the registers sent out of reset. It clears on the
+  // same edge as the request toggle, so a request edge made by presetn always carries it low.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request_toggle   <= 1'b0;
       acknowledge_seen <= 1'b0;
+      snapshot_sent    <= 1'b0;
     end else begin
       acknowledge_seen <= acknowledge_synced;
       if (start_transfer) begin
         request_toggle <= !request_toggle;
+        snapshot_sent  <= 1'b1;
       end
     end
   end
 
-  // The snapshot has no reset, so that a request edge made by presetn delivers it unchanged
   always_ff @(posedge pclk) begin
     if (apb_rst_n && start_transfer) begin
       snapshot_iterations <= apb_iterations;
@@ -85,7 +90,10 @@ module sic_config_cdc (
 
   // After a reset the synchronizer needs two cycles to show the request level. The core then
   // adopts that level without a load, because the pclk side may be changing the snapshot.
+  // A load is acknowledged in any case, but configures the core only with a snapshot that
+  // the registers sent out of reset.
   assign load = armed && (request_synced != acknowledge_toggle);
+  assign take = load && snapshot_sent;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -99,14 +107,14 @@ module sic_config_cdc (
         armed              <= 1'b1;
         acknowledge_toggle <= request_synced;
       end
-      if (load) begin
+      if (take) begin
         configured <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (take) begin
       newest_iterations <= snapshot_iterations;
       newest_damping    <= snapshot_damping;
       newest_modulation <= snapshot_modulation;
@@ -126,9 +134,15 @@ module sic_config_cdc (
     end
   end
 
-  // Status snapshot, read by pclk after the acknowledge edge
+  // Status snapshot, read by pclk after the acknowledge edge. It clears with the core, since
+  // the acknowledge that the core adopts after its reset also delivers it.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!core_rst_n) begin
+      status_configured <= 1'b0;
+      status_records    <= '0;
+      status_errors     <= '0;
+      status_round_trip <= '0;
+    end else if (load) begin
       status_configured <= configured;
       status_records    <= records_sent;
       status_errors     <= sticky_errors | error_events;

@@ -71,9 +71,9 @@ reason = "core reset, asserted asynchronously and released through its synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc.snapshot_modulation", "u_config_cdc.snapshot_iterations", "u_config_cdc.snapshot_damping"]
-to = ["u_config_cdc.newest_modulation", "u_config_cdc.newest_iterations", "u_config_cdc.newest_damping"]
-reason = "configuration snapshot held in pclk while the request toggle crosses, captured in clk on its synchronized edge"
+from = ["u_config_cdc.snapshot_modulation", "u_config_cdc.snapshot_iterations", "u_config_cdc.snapshot_damping", "u_config_cdc.snapshot_sent"]
+to = ["u_config_cdc.newest_modulation", "u_config_cdc.newest_iterations", "u_config_cdc.newest_damping", "u_config_cdc.configured"]
+reason = "configuration snapshot and its sent mark held in pclk while the request toggle crosses, taken in clk on its synchronized edge"
 
 [[crossing]]
 scheme = "qualified"
