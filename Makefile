@@ -79,7 +79,7 @@ signoff-top: final-top
 
 # FLAT TIMING
 # Both levels with their own extracted parasitics, on the top's handed-over SDC (make views-top),
-# setup at SS and hold at FF.
+# setup and hold at SS and hold at FF.
 flat-timing:
 	mkdir -p build/flat
 	status=0; \

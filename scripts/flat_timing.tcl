@@ -58,27 +58,32 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # REPORT
+# Setup at SS, hold at SS and FF
+set checks [expr {$corner eq "FF" ? {min} : {max min}}]
 set report [open $report_file w]
-set check [expr {$corner eq "FF" ? "min" : "max"}]
-set worst [sta::worst_slack -$check]
-puts $report "corner $corner, [expr {$check eq "max" ? "setup" : "hold"}]"
-puts $report [format "%-24s %10.1f ps" "whole chip" $worst]
+set worst {}
+foreach check $checks {
+  set name [expr {$check eq "max" ? "setup" : "hold"}]
+  dict set worst $check [sta::worst_slack -$check]
+  puts $report "corner $corner, $name"
+  puts $report [format "%-24s %10.1f ps" "whole chip" [dict get $worst $check]]
 
-# Paths that enter or leave each partition, against the whole chip
-foreach {instance level} $partitions {
-  foreach direction {in out} {
-    set pins [get_pins -quiet $instance/* -filter "direction == ${direction}put"]
-    set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] "*/clk"]
-    set path [find_timing_paths -path_delay $check -through [get_pins $pins] -group_path_count 1]
-    if {[llength $path]} {
-      set slack [get_property [lindex $path 0] slack]
-      puts $report [format "%-24s %10.1f ps" "$instance $direction" $slack]
-    } else {
-      puts $report [format "%-24s %10s" "$instance $direction" "no path"]
+  # Paths that enter or leave each partition, against the whole chip
+  foreach {instance level} $partitions {
+    foreach direction {in out} {
+      set pins [get_pins -quiet $instance/* -filter "direction == ${direction}put"]
+      set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] "*/clk"]
+      set path [find_timing_paths -path_delay $check -through [get_pins $pins] -group_path_count 1]
+      if {[llength $path]} {
+        set slack [get_property [lindex $path 0] slack]
+        puts $report [format "%-24s %10.1f ps" "$instance $direction" $slack]
+      } else {
+        puts $report [format "%-24s %10s" "$instance $direction" "no path"]
+      }
     }
   }
+  report_checks -path_delay $check -group_path_count 3 -digits 1 > $report_file.$name.paths
 }
-report_checks -path_delay $check -group_path_count 3 -digits 1 > $report_file.paths
 report_parasitic_annotation -report_unannotated > $report_file.annotation
 close $report
 
@@ -104,8 +109,14 @@ if {$missing} {
   puts "FLAT FAIL: $missing drivers of loaded nets have no parasitics, see $report_file.annotation"
   exit 1
 }
-if {$worst < 0} {
-  puts "FLAT FAIL: worst $check slack [format %.1f $worst] ps at $corner"
-  exit 1
+set failed 0
+dict for {check slack} $worst {
+  set name [expr {$check eq "max" ? "setup" : "hold"}]
+  if {$slack < 0} {
+    puts "FLAT FAIL: worst $name slack [format %.1f $slack] ps at $corner"
+    set failed 1
+  } else {
+    puts "FLAT PASS: worst $name slack [format %.1f $slack] ps at $corner"
+  }
 }
-puts "FLAT PASS: worst $check slack [format %.1f $worst] ps at $corner"
+exit $failed
