@@ -265,6 +265,9 @@ The chip must provide:
   no path between the two clocks at the block's pins.
 - A running ``pclk`` with ``presetn`` released whenever the stream ports
   must open after a core reset (see Resets).
+- APB accesses are allowed before ``clk`` runs. Until ``clk`` has run for
+  the minimum length of ``rst_n``, ``STATUS``, ``ERR`` and ``RT`` may read
+  any value, and software clears ``ERR`` after the ports open.
 
 Port budgets
 ------------
@@ -383,13 +386,18 @@ interface description, section Where requests meet, give the full rules.
      - ``pready`` low while asserted and until one ``pclk`` cycle after
        its synchronizer releases
      - The registers return to their defaults. The engine keeps running,
-       batches already bound keep their configuration bank, and the next
-       batch is bound to the defaults. ``STATUS``, ``ERR`` and ``RT`` read
-       0 until the first acknowledge after the release.
+       and batches already bound keep their configuration bank. The first
+       batch whose priors start after the first configuration transfer
+       that follows the release is bound to the defaults, and a batch bound
+       earlier keeps the configuration that the core last received.
+       ``STATUS``, ``ERR`` and ``RT`` read 0 until the first acknowledge
+       after the release.
 
 The transfer that opens the stream ports after ``rst_n`` starts on the
-``pclk`` side, so it needs ``pclk`` running and ``presetn`` released. With
-both resets together the core starts on the default configuration.
+``pclk`` side, so it needs ``pclk`` running and ``presetn`` released. When
+both resets overlap, in either order, the ports open only after ``presetn``
+has been released and a transfer started after the release has arrived,
+and the core starts on the default configuration.
 
 Every stream restarts at a frame boundary after ``rst_n``, because the
 channel-estimation source and the decoder share the core reset:

@@ -164,13 +164,16 @@ address that is not listed reads 0, ignores writes and answers with
        schedule expects
 
 Unused bits read 0. A write to a read-only register is ignored and answers
-with ``pslverr`` low. The record count in ``STATUS`` restarts at 0 with
-``rst_n``, and ``RT`` reads 0 until a slot has been measured since the last
-core reset. A write of one to an ``ERR`` bit clears it at once. ``STATUS``, ``ERR`` and ``RT`` are sampled in the core
-by the continuous configuration transfer, so they lag the core by one
-transfer (about 40 ns). The record count itself counts a record two ``clk``
-cycles after its last beat is taken on ``llr_``; a core reset in either cycle
-clears the count anyway.
+with ``pslverr`` low. A write of one to an ``ERR`` bit clears it at once.
+``STATUS``, ``ERR`` and ``RT`` are sampled in the core by the continuous
+configuration transfer, so a reading shows the core's state of at most 7
+``pclk`` cycles before the access completes. The record count in ``STATUS``
+restarts at 0 with ``rst_n``, and ``RT`` reads 0 until a slot has been
+measured since the last core reset. While ``rst_n`` is asserted, the count
+and ``RT`` either keep the values of the last transfer before it or read 0,
+and ``ERR`` keeps its bits. The record count itself counts a record two
+``clk`` cycles after its last beat is taken on ``llr_``, and a core reset in
+either cycle clears the count anyway.
 
 Partition ports
 ---------------
@@ -361,7 +364,9 @@ Where requests meet
    * - Reset of one domain during a transfer
      - the handshake recovers, and the core is configured again within two
        transfers; a transfer in flight when ``rst_n`` releases is lost, and
-       the core takes the next one
+       the core takes the next one; a request edge made by ``presetn`` is
+       acknowledged, but the core keeps its configuration and its ports stay
+       closed if they were
    * - APB access in the first ``pclk`` cycle after ``presetn`` releases
      - ``STATUS``, ``ERR`` and ``RT`` read 0, because the core's status
        returns only with the first acknowledge after the release, at least

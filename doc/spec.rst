@@ -534,7 +534,7 @@ configuration from ``pclk`` to ``clk`` and the status back. The ``pclk``
 side starts a transfer whenever the previous one has been acknowledged, so
 transfers run continuously: it captures the registers into a snapshot that
 does not change until the acknowledge, and toggles the request. The core
-side, on a synchronized request edge, loads the snapshot as the newest
+side, on a synchronized request edge, loads a marked snapshot as the newest
 configuration, captures its status into a snapshot and toggles the
 acknowledge. The ``pclk`` side loads the status on the synchronized
 acknowledge edge. A transfer takes about 4 ``pclk`` cycles.
@@ -591,11 +591,22 @@ core always gets the APB registers' configuration again after ``rst_n``
 alone.
 
 ``presetn`` alone returns the registers to their defaults. Batches that are
-already bound keep their banks. The next batch is bound to the defaults,
-since those are what the registers then hold. The handshake recovers from a
-reset on either side in mid-transfer: a request edge made by a reset
-delivers the unchanged snapshot, and a transfer lost to a core reset is
-followed by the next one.
+already bound keep their banks. The first batch whose priors start after
+the first configuration transfer that follows the release is bound to the
+defaults, and a batch bound earlier keeps the configuration that the core
+last received.
+
+The handshake recovers from a reset on either side in mid-transfer. The
+``pclk`` side marks each snapshot that it sends out of reset, and clears
+the mark on the same edge as the request toggle, so a request edge made by
+``presetn`` always carries the mark clear. The core acknowledges such an
+edge but neither takes its configuration nor opens the stream ports on it.
+When the two resets overlap, in either order, the ports therefore open only
+once ``presetn`` has been released and a transfer started after the release
+has arrived, and batch 0 runs on the defaults. A transfer lost to a core reset
+is followed by the next one. The core's status snapshot clears with
+``rst_n``, so the acknowledge that the core adopts when it leaves reset
+delivers a record count of 0, ``RT`` 0 and no error.
 
 Scan
 ----

@@ -218,9 +218,10 @@ Beside it
 
 From the make, on the final databases and the stopped run's extraction
 (the same final database): the top's scan shift passed on all 24 chains,
-``XCHECK PASS: 2000 cycles, no unknown control output``, and the routed
-floorplan check read ``check_floorplan sic_top: 24 passed, 0 failed, 1
-skipped``.
+and the routed floorplan check read ``check_floorplan sic_top: 24 passed,
+0 failed, 1 skipped``. The four-state run (``make xcheck``), which
+simulates the RTL and no netlist, read ``XCHECK PASS: 2000 cycles, no
+unknown control output``.
 
 Flat timing (``make flat-timing``, both netlists with their own extracted
 parasitics, the handed-over SDC):

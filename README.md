@@ -55,8 +55,8 @@ Closed in route15:
 - Static IR drop of the top VDD 2.19%, VSS 1.98% against 2.4%; DRC passes
   (the 403 of 2,014 windows that the deck ran, markers only in the 16 rules
   that stock blocks break too).
-- Scan shift through every chain (top 24 chains) and the four-state run
-  pass on route15's netlists.
+- Scan shift through every chain (top 24 chains) passes on route15's
+  netlists, and the four-state run passes on the RTL.
 - `views/` hold route15's views (the Liberty views are new; the LEF
   abstract and pin maps equal route12's), and the top's `rebuilt` check
   passes against them.
