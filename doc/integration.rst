@@ -375,7 +375,8 @@ interface description, section Where requests meet, give the full rules.
      - ``in_ready``, ``prior_ready`` and ``llr_valid`` low from the edge on
        which it asserts. After release they open once the synchronizer and
        the two-stage reset pipe have released and a configuration transfer
-       has arrived (2 to 4 ``pclk`` cycles). ``prior_ready`` and
+       has arrived (at most 4 ``pclk`` cycles after the reset pipe
+       releases, or after ``presetn`` is released if that is later). ``prior_ready`` and
        ``llr_valid`` open one ``clk`` cycle after ``in_ready``.
      - Every stream, SRAM content, batch and slot state is dropped. The
        APB registers keep their values and reach the core again with the

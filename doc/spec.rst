@@ -54,7 +54,8 @@ A carrier of 273 resource blocks has 3,276 subcarriers and 28,000 symbols
 per second, so each of six engines handles 15.3 M subcarrier-symbols per
 second, one every 64.3 cycles. We schedule one subcarrier-symbol every 48
 cycles at three iterations, which leaves 25% for batch changes and
-back-pressure.
+back-pressure. At K = 1 and K = 2 a subcarrier-symbol takes 32 cycles (at
+K = 1 the egress credit of four records sets it), and at K = 4 it takes 64.
 
 Batches
 ~~~~~~~
@@ -526,6 +527,13 @@ the gate does not sit on the wire across the die. ``cfg_`` reaches every
 partition through one station, like ``cmd_``, and the hub's ``stat_``
 outputs pass one station on the way to the sequencer.
 
+At the pins, ``in_ready`` rises at a waiting burst 2 cycles after the
+releasing slot issues. The pin slice has then already taken the header and
+the first data word, so the burst waits at data word 1. ``prior_ready``
+rises 4 cycles after the last-iteration command reaches the hub's ports,
+or 6 when the hub's record buffer also waits for a soft-map cycle. The
+first beat of a record leaves on ``llr_`` 2 cycles after ``eg_valid``.
+
 Registers and clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -537,7 +545,7 @@ does not change until the acknowledge, and toggles the request. The core
 side, on a synchronized request edge, loads a marked snapshot as the newest
 configuration, captures its status into a snapshot and toggles the
 acknowledge. The ``pclk`` side loads the status on the synchronized
-acknowledge edge. A transfer takes about 4 ``pclk`` cycles.
+acknowledge edge. A transfer takes 3 ``pclk`` cycles.
 
 Resets
 ------
@@ -559,7 +567,9 @@ one.
      - 4 ``clk`` cycles
      - ``in_ready``, ``prior_ready``, ``llr_valid`` low from the edge on
        which it asserts until the reset pipe has released and a
-       configuration transfer has arrived (2 to 4 ``pclk`` cycles),
+       configuration transfer has arrived (at most 4 ``pclk`` cycles after
+       the reset pipe releases, or after ``presetn`` is released if that is
+       later),
        ``prior_ready`` and ``llr_valid`` one ``clk`` cycle after
        ``in_ready``
      - core domain: every stream, SRAM content, batch and slot state is
