@@ -70,9 +70,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
       "+test=backpressure +seed=2",
-      "+test=reset_core +seed=3"
+      "+test=reset_core +seed=3",
+      "+test=reset_order +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

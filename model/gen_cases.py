@@ -275,12 +275,17 @@ def short(rng):
     return [make_batch(rng, 3, 8, 0x5A3C, 8)[0] for _ in range(2)]
 
 
+def defaults(rng):
+    return [make_batch(rng, 3, 8, 0x0000, 8)[0]]
+
+
 CASES = [
     ("workload", 101, workload),
     ("iterations", 102, iterations),
     ("modswitch", 103, modswitch),
     ("priors", 104, priors),
     ("short", 105, short),
+    ("defaults", 106, defaults),
 ]
 
 

@@ -30,6 +30,7 @@ module sic_tb;
   localparam int  DRAIN_CYCLES       = 300;
   localparam int  MAX_ERRORS         = 30;
   localparam int  STALL_CYCLES       = 8000;  // longest wait for an llr beat
+  localparam real STATUS_WATCH_NS    = 400.0;   // reads after a core release, about ten transfers
 
   // An unexpected header: matched filter where the Gram set of cluster 0 is due
   localparam logic [127:0] BAD_HEADER = {4'h2, 124'd0};
@@ -42,6 +43,7 @@ module sic_tb;
   logic pclk       = 1'b0;
   logic rst_n      = 1'b1;
   logic presetn    = 1'b1;
+  bit   pclk_on    = 1'b1;
   int   cycle      = 0;
 
   // DUT PORTS
@@ -117,9 +119,11 @@ module sic_tb;
   end
 
   // Start pclk off the clk grid so that the edges of the two clocks drift
-  // through every relative phase during a run.
+  // through every relative phase during a run. A run can hold pclk stopped at
+  // power-up by clearing pclk_on at time 0.
   initial begin
     #(3.331);
+    wait (pclk_on);
     forever begin
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
@@ -441,6 +445,35 @@ module sic_tb;
       report_error("pready still high after presetn asserted");
   end
 
+  // Once both resets have been asserted at the same time, the stream ports
+  // open only with a transfer that the APB side starts after its own release.
+  // Its synchronizer holds that side for at least two pclk edges, so the ports
+  // stay closed until then and, with pclk stopped, indefinitely.
+  bit joint_reset        = 1'b0;
+  bit joint_reported     = 1'b0;   // one report for each joint reset
+  int apb_released_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_released_edges <= 0;
+    else if (apb_released_edges < 2)
+      apb_released_edges <= apb_released_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && !presetn) begin
+      joint_reset    <= 1'b1;
+      joint_reported <= 1'b0;
+    end else if (rst_n && presetn && apb_released_edges >= 2) begin
+      joint_reset <= 1'b0;
+    end
+    if (ports_armed && rst_n && joint_reset && !joint_reported && (in_ready || prior_ready || llr_valid)) begin
+      report_error($sformatf("stream port open after both resets, presetn %b, %0d pclk edges after its release (in_ready %b prior_ready %b llr_valid %b)",
+                             presetn, apb_released_edges, in_ready, prior_ready, llr_valid));
+      joint_reported <= 1'b1;
+    end
+  end
+
   // APB MASTER
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output logic error_response);
@@ -515,6 +548,22 @@ module sic_tb;
       report_error($sformatf("%s: STATUS[0] clear, the core holds no configuration", label));
   endtask
 
+  // No record, error or round trip is reported before the core has produced one
+  task automatic expect_status_clear(input real until_ns, input string label);
+    logic [31:0] data;
+    while ($realtime < until_ns) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[31:1] != 0)
+        report_error($sformatf("%s: STATUS reads %h at %.1f ns, expected 0 records", label, data, $realtime));
+      apb_read(ADDR_ERR, data);
+      if (data != 0)
+        report_error($sformatf("%s: ERR reads %h at %.1f ns, expected 0", label, data, $realtime));
+      apb_read(ADDR_RT, data);
+      if (data != 0)
+        report_error($sformatf("%s: RT reads %h at %.1f ns, expected 0", label, data, $realtime));
+    end
+  endtask
+
   // RESET SEQUENCES
   task automatic clear_config_ready();
     foreach (config_ready[b])
@@ -556,6 +605,34 @@ module sic_tb;
     join
   endtask
 
+  // Release presetn now and rst_n after core_delay, reading the status
+  // registers back to back from the presetn release until several transfers
+  // after the core release
+  task automatic release_apb_first(input real core_delay, input string label);
+    real core_release;
+    presetn      = 1'b1;
+    core_release = $realtime + core_delay;
+    note($sformatf("NOTE %s: rst_n released %.1f ns after presetn", label, core_delay));
+    fork
+      begin
+        #(core_delay);
+        rst_n = 1'b1;
+      end
+    join_none
+    expect_status_clear(core_release + STATUS_WATCH_NS, label);
+  endtask
+
+  task automatic both_resets_apb_first(input real core_delay, input string label);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    psel    = 1'b0;
+    penable = 1'b0;
+    core_resets++;
+    apb_resets++;
+    #(APB_RESET_CYCLES * PCLK_PERIOD);
+    release_apb_first(core_delay, label);
+  endtask
+
   task automatic start_up(input string name, input int batches);
     load_case(name, batches);
     cycle_limit = 20000 + batches_to_run * 12000;
@@ -566,6 +643,20 @@ module sic_tb;
     presetn = 1'b1;
     #(2.3);
     rst_n = 1'b1;
+  endtask
+
+  // Power-up with presetn released first and rst_n 100 to 300 ns later, with
+  // in_ held back so that nothing reaches the core
+  task automatic start_up_apb_first(input string name, input int batches);
+    load_case(name, batches);
+    cycle_limit = 20000 + batches_to_run * 12000;
+    in_pause    = 0;
+    repeat (4) @(posedge clk);
+    ports_armed = 1'b1;
+    repeat (3) @(posedge pclk);
+    #(1.7);
+    release_apb_first(100.0 + 200.0 * random_fraction(), "power-up");
+    in_pause = 1 << 30;
   endtask
 
   task automatic configure_first_batch();
@@ -923,7 +1014,7 @@ module sic_tb;
     logic [31:0] data;
     logic        error_response;
     logic [31:0] records_seen;
-    start_up("short", 0);
+    start_up_apb_first("short", 0);
 
     // Reset values
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1017,6 +1108,87 @@ module sic_tb;
     final_checks();
   endtask
 
+  // Every trial of the sweep configures the core away from the defaults and
+  // then asserts presetn and, inside the same pclk period, rst_n at minimum
+  // length. The registers are not written again, so batch 0 must run on the
+  // defaults. A lone presetn before the configuration fixes the phase of the
+  // continuous transfer, and the trials move the reset by one pclk edge each.
+  localparam int          ORDER_TRIALS  = 12;
+  localparam logic [31:0] OLD_CONFIG    = 32'hFFFF_0C01;   // ITER 1, DAMP 12, MOD 0xFFFF
+  localparam real         PCLK_START_NS = 60.331;
+
+  task automatic test_reset_order();
+    logic [31:0] status;
+    pclk_on = 1'b0;
+    load_case("defaults", 0);
+    if (case_config[0] != DEFAULTS)
+      report_error("reset_order needs a case on the default configuration");
+    cycle_limit     = 20000 + (ORDER_TRIALS + 2) * 12000;
+    config_ready[0] = 1'b1;
+
+    // Power-up with pclk stopped until rst_n has been released
+    repeat (4) @(posedge clk);
+    ports_armed = 1'b1;
+    repeat (8) @(posedge clk);
+    #(0.3);
+    rst_n = 1'b1;
+    #(PCLK_START_NS - $realtime);
+    pclk_on = 1'b1;
+    #(APB_RESET_CYCLES * PCLK_PERIOD + 1.7);
+    presetn = 1'b1;
+    wait_for_output();
+    expect_defaults("registers after the late pclk start");
+    final_checks();
+
+    // Status set by traffic and a bad header, then both resets with presetn released first
+    inject_at = IN_WORDS;
+    wait (bad_header_sent);
+    #(CONFIG_SETTLE_NS);
+    apb_read(ADDR_STATUS, status);
+    if (status[31:16] != 16'(RECORDS))
+      report_error($sformatf("STATUS reads %h before the resets, expected %0d records", status, RECORDS));
+    apb_expect(ADDR_ERR, 32'd1, "ERR before the resets");
+    apb_expect(ADDR_RT, 32'd9, "RT before the resets");
+
+    // No traffic while the status is read
+    in_pause    = 0;
+    prior_pause = 0;
+    both_resets_apb_first(100.0 + 200.0 * random_fraction(), "after traffic");
+    in_pause    = 1 << 30;
+    prior_pause = 1 << 30;
+    wait_for_output();
+    final_checks();
+
+    // Sweep over the transfer
+    for (int trial = 0; trial < ORDER_TRIALS; trial++) begin
+      pulse_apb_reset();
+      write_config(OLD_CONFIG);
+      #(CONFIG_SETTLE_NS);
+      expect_config(OLD_CONFIG, $sformatf("trial %0d before the resets", trial));
+      expect_configured($sformatf("trial %0d before the resets", trial));
+
+      repeat (1 + trial) @(posedge pclk);
+      note($sformatf("NOTE trial %0d: presetn 0.15 ns after pclk edge %0d from the configuration check", trial, 1 + trial));
+      #(0.15);
+      presetn = 1'b0;
+      apb_resets++;
+      fork
+        begin
+          #(0.1);
+          pulse_core_reset();
+        end
+        begin
+          #(APB_RESET_CYCLES * PCLK_PERIOD);
+          presetn = 1'b1;
+        end
+      join
+
+      wait_for_output();
+      expect_defaults($sformatf("trial %0d after the resets", trial));
+      final_checks();
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1038,6 +1210,7 @@ module sic_tb;
       "reset_apb":    test_reset_apb();
       "reset_both":   test_reset_both();
       "registers":    test_registers();
+      "reset_order":  test_reset_order();
       default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 
