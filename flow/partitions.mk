@@ -41,7 +41,7 @@ abstract-hub: $(call views,sic_hub)
 partitions: place-cluster place-hub
 
 FLOW_LIB = $(addprefix $(PROJECT_ROOT)/flow/lib/, setup.tcl pins.tcl scan.tcl)
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/lib/, vt.tcl eco_extract.tcl eco_vt.tcl eco_slew.tcl eco_split.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/lib/, vt.tcl eco_extract.tcl eco_vt.tcl eco_slew.tcl eco_split.tcl eco_route.tcl)
 
 # A stage reruns only when the content of its inputs or its settings changes.
 # Each .sha file is rewritten only when the hash moves, so make sees a new date

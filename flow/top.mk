@@ -106,7 +106,8 @@ $(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flo
 # The ECO stage repairs slews, hold and port-register skew on the routed
 # database with its own extracted parasitics.
 $(eval $(call top_stage,6_eco,$(TOP_BUILD)/6_route.odb,eco,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
-  $(addprefix $(PROJECT_ROOT)/flow/sic_top/,eco_hold.tcl eco_extract.tcl eco_fanout.tcl eco_route.tcl port_taps.tcl) $(PROJECT_ROOT)/flow/lib/eco_split.tcl \
+  $(addprefix $(PROJECT_ROOT)/flow/sic_top/,eco_hold.tcl eco_extract.tcl eco_fanout.tcl port_taps.tcl) \
+  $(PROJECT_ROOT)/flow/lib/eco_split.tcl $(PROJECT_ROOT)/flow/lib/eco_route.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 $(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_eco.odb,final))
 $(eval $(call gds,sic_top,$(CLUSTER_LEF) $(HUB_LEF),$(dir $(CLUSTER_LEF))6_final.gds $(dir $(HUB_LEF))6_final.gds))

@@ -10,6 +10,7 @@
 # pin over the limit nothing is written.
 source flow/lib/setup.tcl
 source flow/lib/eco_split.tcl
+source flow/lib/eco_route.tcl
 set ::clock_tree_built 1
 load_stage 6_route.odb {slow fast}
 set design [current_design]
@@ -98,9 +99,10 @@ foreach name [dict keys $reroute] {
   }
 }
 puts "ECO: slew repair, [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $reroute] nets routed again"
-# The congestion report is named: without a name, the incremental route of
-# run route14 wrote it into the project's root under a control character.
+# The congestion report is named, and a stray one is moved to that name
+# (flow/lib/eco_route.tcl).
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_slew_congestion.rpt
+adopt_stray_report $build/reports/6_eco_slew_congestion.rpt
 
 # Fill and routing as in the route stage, with twelve router rounds.
 set fill_cells {}
@@ -112,5 +114,5 @@ foreach vt {R L} {
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $build/reports/6_eco_slew_drc.rpt -droute_end_iter 11 -verbose 1
+eco_detailed_route $build/reports/6_eco_slew_drc.rpt $build/reports/6_eco_slew_congestion.rpt 12
 write_db $work/repaired.odb

@@ -158,7 +158,7 @@ check_placement
 # Every net is routed again. In run route9c the route stage's last rounds
 # still took the violations down (627, 578, 565), so this stage runs twelve
 # rounds where the route stage runs eight.
-source flow/sic_top/eco_route.tcl
+source flow/lib/eco_route.tcl
 eco_detailed_route $build/reports/6_eco_drc.rpt $build/reports/6_eco_congestion.rpt 12
 source flow/sic_top/eco_hold.tcl
 write_db $build/6_eco.odb

@@ -111,7 +111,7 @@ foreach name [dict keys $reroute] {
 }
 puts "ECO: slew and hold pass, [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, $changed nets routed again"
 # The congestion report is named, and a stray one is moved to that name
-# (flow/sic_top/eco_route.tcl).
+# (flow/lib/eco_route.tcl).
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/6_eco_hold_congestion.rpt
 adopt_stray_report $build/reports/6_eco_hold_congestion.rpt
 filler_placement $fill_cells
