@@ -5,6 +5,19 @@ set ::clock_tree_built 1
 load_stage 6_eco.odb {slow fast}
 set design [current_design]
 
+# ROUTER VIOLATIONS LEFT BY THE ECO
+# A reroute after DRT-1231 starts from no wires at all and can end its twelve
+# rounds with violations left (run route16's hub: 54). The router then runs
+# again on the routed database, which keeps the wires and works where its
+# markers stand. A database without markers is written unchanged.
+set markers [[ord::get_db_block] findMarkerCategory DRC]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+  puts "final: [$markers getMarkerCount] router violations left by the ECO stage, routing again"
+  set top_layer [dict get $top_layers $design]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  detailed_route -output_drc $build/reports/6_final_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # HAND-OFF FILES
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
