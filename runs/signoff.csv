@@ -1,18 +1,18 @@
 name,figure,value
 sic_cluster,bench_exchange_round_trip_cycles,9
 sic_cluster,bench_sc_symbol_cycles,48
-sic_cluster,cell_area_um2,5968.89
+sic_cluster,cell_area_um2,5962.72
 sic_cluster,core_area_um2,17865.9
 sic_cluster,die_area_um2,18694.2
 sic_cluster,excepted_endpoints,0
 sic_cluster,exceptions,1
-sic_cluster,hold_slack_ns,0.007411
+sic_cluster,hold_slack_ns,0.003627
 sic_cluster,period_ns,1.017
-sic_cluster,power_mw,34.2881
-sic_cluster,setup_slack_ns,0.006794
+sic_cluster,power_mw,34.3339
+sic_cluster,setup_slack_ns,0.008962
 sic_cluster,synth_cells,41494
 sic_cluster,timed_endpoints,18998
-sic_cluster,wire_length_um,218183
+sic_cluster,wire_length_um,215852
 sic_hub,bench_exchange_round_trip_cycles,9
 sic_hub,bench_sc_symbol_cycles,48
 sic_hub,cell_area_um2,8953.2

@@ -1,0 +1,76 @@
+Run route16: the mended configuration handshake, built from an empty build
+=========================================================================
+
+Route16 builds every level from an empty ``build/`` in a clone of its own,
+with the make targets of the Makefile run one after another: the
+partitions first (``make final-cluster abstract-cluster`` and ``make
+final-hub abstract-hub``), then the top and the sign-off runs. It carries
+the handshake mend of commit 327990f and the flow without
+``optimize_mirroring`` (96b30fb). Threads as in the Makefile: cluster 6,
+hub 8, top 12. Times are UTC on 2026-12-26.
+
+What changed
+------------
+
+- RTL: a request edge made by ``presetn`` is acknowledged but no longer
+  configures the core, and the core's status snapshot clears with the core
+  reset (``rtl/sic_config_cdc.sv``, 327990f). The top's netlist changes;
+  the partitions' RTL does not.
+- Flow: no ``optimize_mirroring`` at any level (96b30fb).
+- Flow, found in this run: the partitions' slew repair retries its
+  detailed route after ``DRT-1231`` (c855a98), and the final stage routes
+  again where the ECO stage left router violations (d571d2b).
+- Flat timing checks hold at SS as well as at FF (442ed2e).
+
+How it ran
+----------
+
+- 18:47 both partitions from an empty build (commit 96b30fb).
+- 20:10 ``sic_cluster`` had its views. ``make signoff-cluster
+  SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS`` at 20:43.
+- 20:53 the hub's ECO stage stopped in the router's third round of its slew
+  repair:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin g_unit\[4\].extrinsic\[5\]$_SDFF_PN0_/SI does not have access point
+     Error: eco_slew.tcl, 115 DRT-1231
+
+  The pin is a scan input on a net that the repair had not changed. The
+  retry that the top's ECO already had moved to ``flow/lib/eco_route.tcl``
+  and serves the partitions too (c855a98). Both partitions' ECO stages ran
+  again from their routed databases. The cluster's wrote the same
+  ``6_eco.odb`` as before (same SHA-256), so its final database, views and
+  sign-off stand.
+- 21:24 the hub's retry: ``ECO: g_unit\[4\].extrinsic\[5\]$_SDFF_PN0_/SI
+  had no access point; 5 nets of its cell unrouted, routing again (attempt
+  2)``. The failed call had left every net without wires, so the second
+  call rerouted the whole hub (12,649, 1,602, 959, 123, 69, 55, then 54 six
+  times) and ended its twelve rounds with 54 violations (22 shorts, 19
+  metal spacing, 12 cut spacing on V3 to V5, 1 end of line). The threshold
+  swaps then gave setup +5.0 ps and hold +7.3 ps (flow figures, SS).
+- A trial of the router on the hub's ECO database, outside the build, went
+  from 54 to 11 violations in its first round while keeping the wires, and
+  was stopped in its second. The final stage now does that wherever the
+  router's markers stand in the database (d571d2b). 22:37 both partitions'
+  final stages ran again.
+- 22:41 the cluster's final stage found no marker and wrote the same
+  database; its DEF, netlist, LEF and Liberty views equal the first ones
+  (same SHA-256). Only its GDS, streamed again, differs in its bytes.
+- The hub's final stage: ``final: 54 router violations left by the ECO
+  stage, routing again``; the router went 11, 11, 11, 1, 1, 0 and ended
+  clean at 23:08. Flow figures after extraction: setup +5.0 ps, hold
+  +6.6 ps. 23:21 the hub's views were written, and the top's flow and the
+  hub's sign-off (``make signoff-hub SIGNOFF_JOBS=2
+  SIGNOFF_FLAGS=--record``) started.
+
+Repeatability
+-------------
+
+Without ``optimize_mirroring`` the cluster's stages repeat. The cluster
+was built a second time to its tree stage in another build folder of the
+same clone (``make cts-cluster BUILD_ROOT=...``, 6 threads): the netlist
+and the floorplan, grid, placement and tree databases have the same SHA-256
+as route16's. Its ECO stage, run twice from one routed database, wrote the
+same database too (above). The route stage was not run twice here; in run
+route15 it wrote the same DEF twice from one tree database.

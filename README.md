@@ -14,63 +14,33 @@ and its halo, the pins by interface and the exchange stations.*
 
 ## Status
 
-Every level reaches `SIGNOFF PASS` in run route15, but the design is **not
-released**: route15 is not one `make signoff` from an empty `build/`.
-Release 1.0 is still run release1 (`make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 6066dec, record `runs/release1.rst`).
+The design is **not released** and, at commit d571d2b, **not signed off**
+at the top. Release 1.0 is still run release1 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 6066dec, record
+`runs/release1.rst`).
 
-Route15 (record `runs/route15.rst`) ran `make signoff SIGNOFF_FLAGS=--record`
-in a clone of its own, its build seeded from run route14, so that only the
-stages whose inputs' content had changed ran again (the partitions from
-their ECO stage, which wrote the same databases as route14; the top from
-its route stage). The flow's last commit in that run is 206c499. The top's
-sign-off in the make was stopped once its timing checks had failed only on
-stale pending rows; the top's views were committed and those rows removed
-(commit 5b359aa, same flow inputs), and the top's sign-off was run again
-by hand at that commit.
+Run route16 (record `runs/route16.rst`) builds every level from an empty
+`build/` on the mended configuration handshake (commit 327990f) and the
+flow of commit d571d2b, by the Makefile's targets one after another. At
+this commit its partitions are built and the top's flow is running:
 
-| Level | Release1 | Route14 (commit 8844b88) | Route15 (flow of commit 206c499) |
-| --- | --- | --- | --- |
-| `sic_cluster` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed, recorded) |
-| `sic_hub` | `SIGNOFF OPEN` (slews) | `SIGNOFF PASS` | `SIGNOFF PASS` (28 passed, recorded) |
-| `sic_top` | `SIGNOFF OPEN` (release1b) | no verdict by landing; open on slews, recovery and views, failed on port skew and one short in the keep-out | `SIGNOFF PASS` (30 passed, recorded; the run by hand at commit 5b359aa) |
+| Level | Route15 (flow of commit 206c499) | Route16 (flow of commit d571d2b) |
+| --- | --- | --- |
+| `sic_cluster` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +9.0 ps, hold +3.6 ps (FF) |
+| `sic_hub` | `SIGNOFF PASS` (28 passed) | sign-off running |
+| `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | flow running; route15's layout predates the RTL of 327990f |
 
-Closed in route15:
-
-- Top port skew: 32.5 ps at SS against 50.85 ps (76.3 ps in route14). The
-  ECO stage's padding of early port-register taps missed every register of
-  a bus (it looked them up by the timer's names in the database); it now
-  finds them and runs again after the first pass's reroute.
-- Top slews: no pin over 320 ps at any corner (16 in route14). Nets of
-  many loads that stay over the limit after the repair get a second buffer
-  at the centre of their far loads.
-- Top recovery from `rst_n`: +35.6 ps at SS (-28.0 ps in route14), by a
-  setup repair on the extracted wires in the ECO stage's second pass.
-- Top routing: 0 violations, LVS passes, and no cell and no M1 to M7 net
-  shape in the keep-out and its halo (routed floorplan check 24 passed); a
-  tree repeater whose net crossed the keep-out now stands beside it.
-- Top setup +21.0 ps at SS, hold +9.0 ps at FF; flat timing of both levels
-  passes: setup +5.7 ps at SS, hold +6.8 ps at FF (every partition
-  boundary at least +43.7 ps setup, +8.7 ps hold).
-- Static IR drop of the top VDD 2.19%, VSS 1.98% against 2.4%; DRC passes
-  (the 403 of 2,014 windows that the deck ran, markers only in the 16 rules
-  that stock blocks break too).
-- Scan shift through every chain (top 24 chains) passes on route15's
-  netlists, and the four-state run passes on the RTL.
-- `views/` hold route15's views (the Liberty views are new; the LEF
-  abstract and pin maps equal route12's), and the top's `rebuilt` check
-  passes against them.
+The figures below are route15's, on the RTL before 327990f, and hold for
+that layout only.
 
 Open:
 
+- The top of route16: its layout, sign-off and flat timing (setup and hold
+  at SS, hold at FF). Flat hold at SS has not been checked on any layout.
 - A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout with an empty `build/`. At route15's stage times it takes about
-  six hours.
-- The flow does not repeat exactly: `optimize_mirroring` mirrored 12,732,
-  12,733 and 12,734 cells in three placements of the cluster from one
-  database (`runs/route15.rst`, Repeatability). A clean build therefore
-  gives slightly different views, and the top's `rebuilt` check is not
-  expected to pass in a release until the flow repeats.
+  checkout with an empty `build/`. The top's `rebuilt` check in that run
+  compares against the committed views, so they must come from a run of
+  the same flow, which now repeats (`runs/route16.rst`, Repeatability).
 - The top's mutant run has one survivor (a partition reset stage left
   without its asynchronous clear). It gives one partition one more cycle
   inside a core reset; no port behaviour was found that shows it, and the
@@ -162,8 +132,9 @@ routed top (`make check-top-routed`) beside the top's sign-off, then flat
 timing and the hand-off views; it took 5 hours 28 minutes in run release1,
 when the own checks still ran after the top's sign-off.
 `make congestion-top` draws the top's global route by layer.
-`make flat-timing` times both levels together at SS and FF from the
-sign-off runs' netlists and parasitics, on the top's handed-over SDC.
+`make flat-timing` times both levels together (setup and hold at SS, hold
+at FF) from the sign-off runs' netlists and parasitics, on the top's
+handed-over SDC.
 `make views-top` writes the top's LEF, Liberty, resolved SDC and pin maps
 (held to `views/` by the top's sign-off), and `make handoff` adds every
 level's GDS, netlist, SPEF per corner and scan chains, with a manifest, in
