@@ -74,3 +74,37 @@ and the floorplan, grid, placement and tree databases have the same SHA-256
 as route16's. Its ECO stage, run twice from one routed database, wrote the
 same database too (above). The route stage was not run twice here; in run
 route15 it wrote the same DEF twice from one tree database.
+
+Partition sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, recorded)
+     - ``sic_cluster``
+     - ``sic_hub``
+   * - verdict
+     - ``SIGNOFF PASS`` (28 passed), 20:43
+     - ``SIGNOFF PASS`` (28 passed), 00:38
+   * - setup at SS
+     - +9.0 ps
+     - +5.0 ps
+   * - hold at FF / SS
+     - +3.6 ps / +41.4 ps
+     - +6.6 ps / +39.9 ps
+   * - static IR drop
+     - 0.30%
+     - 0.33%
+   * - power
+     - 34.33 mW
+     - 36.23 mW
+   * - cell area
+     - 5,962.7 um2
+     - 8,945.7 um2
+
+The cluster's worst hold is the write data of its matched-filter SRAM
+(``u_mf/u_ram/wd_in[100]`` from ``u_loader/held_data[100]``) at FF,
++3.6 ps against +7.4 ps in route15. The cluster's scan shift
+simulation passes (4 chains, 1,181 shift cycles). The pictures are
+``route16_sic_cluster.png`` and ``route16_sic_hub.png``.

@@ -15,18 +15,18 @@ sic_cluster,timed_endpoints,18998
 sic_cluster,wire_length_um,215852
 sic_hub,bench_exchange_round_trip_cycles,9
 sic_hub,bench_sc_symbol_cycles,48
-sic_hub,cell_area_um2,8953.2
+sic_hub,cell_area_um2,8945.75
 sic_hub,core_area_um2,29545.1
 sic_hub,die_area_um2,30604.7
 sic_hub,excepted_endpoints,0
 sic_hub,exceptions,1
-sic_hub,hold_slack_ns,0.009863
+sic_hub,hold_slack_ns,0.006646
 sic_hub,period_ns,1.017
-sic_hub,power_mw,36.2578
-sic_hub,setup_slack_ns,0.005299
+sic_hub,power_mw,36.2272
+sic_hub,setup_slack_ns,0.005017
 sic_hub,synth_cells,65270
 sic_hub,timed_endpoints,25686
-sic_hub,wire_length_um,601083
+sic_hub,wire_length_um,599388
 sic_top,bench_exchange_round_trip_cycles,9
 sic_top,bench_sc_symbol_cycles,48
 sic_top,cell_area_um2,5109.58

@@ -22,12 +22,12 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit 6066dec, record
 Run route16 (record `runs/route16.rst`) builds every level from an empty
 `build/` on the mended configuration handshake (commit 327990f) and the
 flow of commit d571d2b, by the Makefile's targets one after another. At
-this commit its partitions are built and the top's flow is running:
+this commit both partitions are signed off and the top's flow is running:
 
 | Level | Route15 (flow of commit 206c499) | Route16 (flow of commit d571d2b) |
 | --- | --- | --- |
 | `sic_cluster` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +9.0 ps, hold +3.6 ps (FF) |
-| `sic_hub` | `SIGNOFF PASS` (28 passed) | sign-off running |
+| `sic_hub` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +5.0 ps, hold +6.6 ps (FF) |
 | `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | flow running; route15's layout predates the RTL of 327990f |
 
 The figures below are route15's, on the RTL before 327990f, and hold for
