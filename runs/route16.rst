@@ -108,3 +108,51 @@ The cluster's worst hold is the write data of its matched-filter SRAM
 +3.6 ps against +7.4 ps in route15. The cluster's scan shift
 simulation passes (4 chains, 1,181 shift cycles). The pictures are
 ``route16_sic_cluster.png`` and ``route16_sic_hub.png``.
+
+sic_top: the flow
+-----------------
+
+23:21 ``make final-top OPENROAD_THREADS=12``: placed 23:49, tree 23:53,
+routed 00:33 (router 7,232, 947, 569, 18, 3, 3, 0), ECO stage to 01:25,
+GDS 01:27. The ECO stage's lines:
+
+.. code-block:: text
+
+   ECO: 523 port registers (0 without a clock pin, latency or tap), mean clock arrival 505.4 ps at the slow corner, limit 50.9 ps
+   ECO: padding buffers in front of early port-register taps: 0
+   [INFO RSZ-0038] Inserted 153 buffers in 155 nets.
+   [INFO RSZ-0032] Inserted 111 hold buffers.
+   ECO: 264 cells added, 491 nets changed, 34663 nets unrouted
+     (router: 7,941, 1,103, 929, 241, 49, 2, 2, 0)
+   ECO: padding buffers in front of early port-register taps after the reroute: 0      (second pass)
+   [INFO RSZ-0038] Inserted 35 buffers in 39 nets.
+   [INFO RSZ-0032] Inserted 17 hold buffers.
+   ECO: slew and hold pass, 52 cells added, 101 nets routed again
+     (router: 1,858, 23, 12, 0)
+   ECO: stray congestion report moved to .../build/sic_top/reports/6_eco_hold_congestion.rpt
+
+The stray congestion report of the incremental global route turned up
+again and was moved to its name (commit 4446f1e, first used here).
+
+The final stage's own report (SS, extracted): setup **-6.3 ps** (TNS
+-6.3 ps, one endpoint), hold +10.1 ps. The endpoint is the synchronous
+reset of the handshake's acknowledge toggle:
+
+.. code-block:: text
+
+   Startpoint: core_rst_n$_DFF_PN0_
+   Endpoint: u_config_cdc/acknowledge_toggle$_SDFFE_PN0P_
+     46   57.9   33.6  138.7 1259.2 v wire15575/Y (BUFx16f_ASAP7_75t_SL)
+      1    0.6   16.9  120.8 1380.0 v u_config_cdc/_563_/Y (OA21x2_ASAP7_75t_R)
+      1    0.7   14.0   28.3 1408.3 v u_config_cdc/_564_/Y (OA21x2_ASAP7_75t_R)
+                              -6.3   slack (VIOLATED)
+
+The core reset reaches the top's control registers from one register
+through a buffer tree of nine stages, and its last buffer drives 46 loads;
+the mend added the four status registers (26 flops) to those loads. The
+wire from ``wire15575`` to the handshake's reset gate takes 120.8 ps. The
+ECO stage's setup repair did not take the path. It stands in
+``signoff/pending`` (``sic_top:slack``) with this figure; the fix is an
+ECO on the routed database (a reset buffer beside ``u_config_cdc`` or
+faster cells on these two gates), which was not made in this run. The
+top's picture is ``route16_sic_top.png``.

@@ -691,3 +691,23 @@ with taps and repair buffers, macros excluded.
      - 0 router, DRC passes
      - 5,110
      - ``route15.rst``
+   * - route16
+     - ``sic_cluster``
+     - from an empty build, no ``optimize_mirroring`` (commit 96b30fb); sign-off ``SIGNOFF PASS``
+     - +9.0
+     - 0
+     - +3.6
+     - not counted
+     - 0 router
+     - 5,963
+     - ``route16.rst``
+   * - route16
+     - ``sic_hub``
+     - as above; ECO retry after ``DRT-1231`` and final-stage reroute of 54 router violations (commits c855a98, d571d2b); sign-off ``SIGNOFF PASS``
+     - +5.0
+     - 0
+     - +6.6
+     - not counted
+     - 0 router
+     - 8,946
+     - ``route16.rst``

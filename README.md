@@ -7,9 +7,9 @@ interference cancellation with 1 to 4 damped inner iterations, on four
 each), one `sic_hub` partition that turns LLRs into soft estimates (four
 SRAMs), and top logic for ingress, sequencing, egress and APB registers.
 
-![sic_top routed](runs/route15_sic_top.png)
+![sic_top routed](runs/route16_sic_top.png)
 
-*`sic_top` of run route15: the partitions with their SRAMs, the keep-out
+*`sic_top` of run route16: the partitions with their SRAMs, the keep-out
 and its halo, the pins by interface and the exchange stations.*
 
 ## Status
@@ -22,21 +22,25 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit 6066dec, record
 Run route16 (record `runs/route16.rst`) builds every level from an empty
 `build/` on the mended configuration handshake (commit 327990f) and the
 flow of commit d571d2b, by the Makefile's targets one after another. At
-this commit both partitions are signed off and the top's flow is running:
+this commit both partitions are signed off and the top is laid out:
 
 | Level | Route15 (flow of commit 206c499) | Route16 (flow of commit d571d2b) |
 | --- | --- | --- |
 | `sic_cluster` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +9.0 ps, hold +3.6 ps (FF) |
 | `sic_hub` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +5.0 ps, hold +6.6 ps (FF) |
-| `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | flow running; route15's layout predates the RTL of 327990f |
+| `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | laid out; setup -6.3 ps at SS in the final stage's report (one endpoint, listed in `signoff/pending`); sign-off running |
 
 The figures below are route15's, on the RTL before 327990f, and hold for
 that layout only.
 
 Open:
 
-- The top of route16: its layout, sign-off and flat timing (setup and hold
-  at SS, hold at FF). Flat hold at SS has not been checked on any layout.
+- The top of route16 misses setup by 6.3 ps (final stage, SS) on the
+  synchronous reset of the handshake's acknowledge toggle from `core_rst_n`
+  (`runs/route16.rst`); it needs an ECO on the routed database. The top's
+  sign-off and flat timing (setup and hold at SS, hold at FF) of route16
+  were still running at this commit; flat hold at SS has not been checked
+  on any layout yet.
 - A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
   checkout with an empty `build/`. The top's `rebuilt` check in that run
   compares against the committed views, so they must come from a run of
