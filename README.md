@@ -54,6 +54,7 @@ Open:
   with the chip (`signoff/pending`).
 - The integration notes give release1's figures, with a section on what
   differs in route15's views (clock insertion delay, interface slacks).
+  `views/` now hold route16's views, whose figures the notes do not give.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
