@@ -156,3 +156,36 @@ ECO stage's setup repair did not take the path. It stands in
 ECO on the routed database (a reset buffer beside ``u_config_cdc`` or
 faster cells on these two gates), which was not made in this run. The
 top's picture is ``route16_sic_top.png``.
+
+Flat timing
+-----------
+
+The make's flat timing comes after the top's sign-off. The same script
+(``scripts/flat_timing.tcl``) was run by hand at 01:50 on the extraction
+and netlists that the top's sign-off run had written by then (its
+``parasitics`` and ``layout`` folders) and on the partitions' sign-off
+runs, with the handed-over SDC of ``make views-top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Path
+   * - setup at SS
+     - **-6.3 ps** (``FLAT FAIL``)
+     - ``core_rst_n`` to ``u_rt_monitor/count[7]``, the same reset tree as
+       the top's own miss
+   * - hold at SS
+     - +13.6 ps
+     - every partition boundary at least +34.6 ps
+   * - hold at FF
+     - +3.6 ps
+     - inside ``u_cluster1``: ``u_loader/held_data[100]`` to the write data
+       of ``u_mf/u_ram``, the cluster's own worst hold
+
+Flat hold at SS is now checked and passes; flat setup misses on the core
+reset's tree at the top. Each corner's log also holds the line
+``Warning 101: flat_timing.tcl line 1, object 'NULL' not found`` (three
+times at SS, twice at FF), which was not traced; the script's verdicts and
+its annotation check do not depend on it as far as was read.

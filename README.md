@@ -30,17 +30,18 @@ this commit both partitions are signed off and the top is laid out:
 | `sic_hub` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +5.0 ps, hold +6.6 ps (FF) |
 | `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | laid out; setup -6.3 ps at SS in the final stage's report (one endpoint, listed in `signoff/pending`); sign-off running |
 
-The figures below are route15's, on the RTL before 327990f, and hold for
-that layout only.
+The table below gives route16's figures where they exist; the rest are
+route15's, on the RTL before 327990f, and hold for that layout only.
 
 Open:
 
 - The top of route16 misses setup by 6.3 ps (final stage, SS) on the
   synchronous reset of the handshake's acknowledge toggle from `core_rst_n`
-  (`runs/route16.rst`); it needs an ECO on the routed database. The top's
-  sign-off and flat timing (setup and hold at SS, hold at FF) of route16
-  were still running at this commit; flat hold at SS has not been checked
-  on any layout yet.
+  (`runs/route16.rst`); it needs an ECO on the routed database. Flat
+  timing on route16 misses setup by 6.3 ps on the same reset tree
+  (`u_rt_monitor/count[7]`) and passes hold at SS (+13.6 ps) and FF
+  (+3.6 ps). Both stand in `signoff/pending`. The top's sign-off of
+  route16 was still running at this commit.
 - A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
   checkout with an empty `build/`. The top's `rebuilt` check in that run
   compares against the committed views, so they must come from a run of
@@ -60,9 +61,9 @@ Open:
 | --- | --- | --- | --- |
 | Throughput at 3 iterations | 48 cycles a subcarrier-symbol | 48 | signoff `bench`, release1 |
 | Exchange round trip | at most 9 cycles | 9 (the bench's exchange round-trip measurement) | signoff `bench`, release1 |
-| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +6.8 ps, hub +5.3 ps, top +21.0 ps (recovery from `rst_n` +35.6 ps) | route15 sign-off |
-| Hold, extracted, every corner | 0 ps or more | cluster +7.4 ps, hub +9.9 ps, top +9.0 ps (FF) | route15 sign-off |
-| Flat setup and hold, both levels | as above | setup +5.7 ps at SS (the top's recovery path from `core_rst_n`; every partition boundary at least +43.7 ps); hold +6.8 ps at FF (boundaries at least +8.7 ps) | route15, `make flat-timing` |
+| Setup, SS, 5% OCV, extracted | 1,017 ps period | cluster +9.0 ps, hub +5.0 ps (sign-off); top -6.3 ps (final stage's report, one endpoint, listed as pending) | route16 |
+| Hold, extracted, every corner | 0 ps or more | cluster +3.6 ps, hub +6.6 ps (sign-off, FF); top +10.1 ps (final stage's report, SS) | route16 |
+| Flat setup and hold, both levels | as above | setup -6.3 ps at SS (`core_rst_n` to `u_rt_monitor/count[7]`, listed as pending); hold +13.6 ps at SS and +3.6 ps at FF | route16, `scripts/flat_timing.tcl` by hand on the sign-off runs' extraction |
 | Cell counts (planned estimates) | cluster 23,000, hub 18,000, top 12,000 | 41,494 (release1), 65,270 and 26,178 synthesized (route12) | release1, route12 |
 | Size limit (1.5 x locked cells, the synthesized counts at RTL freeze rounded up) | cluster 63,000, hub 99,000, top 33,000 | pass at every level | release1 |
 | Channels | at most 12 um | 11.9 to 12.0 um | top floorplan check |
