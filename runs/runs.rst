@@ -711,3 +711,13 @@ with taps and repair buffers, macros excluded.
      - 0 router
      - 8,946
      - ``route16.rst``
+   * - route16
+     - ``sic_top``
+     - mended handshake (commit 327990f), no ``optimize_mirroring``, from an empty build; sign-off unfinished at the record's commit
+     - -6.3 (final); flat -6.3
+     - -6.3 (final)
+     - +10.1 (final); flat +13.6 (SS), +3.6 (FF)
+     - not counted
+     - 0 router after the ECO stage
+     - not counted
+     - ``route16.rst``
