@@ -189,3 +189,27 @@ reset's tree at the top. Each corner's log also holds the line
 ``Warning 101: flat_timing.tcl line 1, object 'NULL' not found`` (three
 times at SS, twice at FF), which was not traced; the script's verdicts and
 its annotation check do not depend on it as far as was read.
+
+sic_top: sign-off
+-----------------
+
+01:45 ``make signoff-top SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--record`` in the
+clone, after the views had been committed (4fe3100), with the two pending
+rows of this record. By 02:06 these checks had ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  crossings    7 of 7 items passed, 220 s
+   PASS  bench        16 of 16 items passed, 307 s
+   PASS  electrical   13 of 13 items passed, 861 s
+   OPEN  slack        41 of 42 items passed, 869 s
+           fail setup/func/SS: -0.006284 ns (at least 0), core_rst_n$_DFF_PN0_/QN to u_config_cdc/acknowledge_toggle$_SDFFE_PN0P_/D; 1 of 14418 endpoints miss
+   PASS  corners      11 of 11 items passed, 870 s
+   PASS  gatesim, macros, power, lock, design, size, structure, equiv, placement, coverage, grid, parasitics
+
+Sign-off thus reads the same miss as the final stage (-6.3 ps, one
+endpoint). The run had not ended at the commit of this record (its IR,
+mutants, routing, LVS and DRC checks were still running), so the top has
+no verdict here. The crossings check passed with the new
+``snapshot_sent`` crossing listed.

@@ -28,7 +28,7 @@ this commit both partitions are signed off and the top is laid out:
 | --- | --- | --- |
 | `sic_cluster` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +9.0 ps, hold +3.6 ps (FF) |
 | `sic_hub` | `SIGNOFF PASS` (28 passed) | `SIGNOFF PASS` (28 passed, recorded): setup +5.0 ps, hold +6.6 ps (FF) |
-| `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | laid out; setup -6.3 ps at SS in the final stage's report (one endpoint, listed in `signoff/pending`); sign-off running |
+| `sic_top` | `SIGNOFF PASS` (30 passed, run by hand) | laid out; setup -6.3 ps at SS (one of 14,418 endpoints, listed in `signoff/pending`), read by the final stage and by the sign-off's `slack` check; the sign-off run had not ended at this commit |
 
 The table below gives route16's figures where they exist; the rest are
 route15's, on the RTL before 327990f, and hold for that layout only.
@@ -41,7 +41,8 @@ Open:
   timing on route16 misses setup by 6.3 ps on the same reset tree
   (`u_rt_monitor/count[7]`) and passes hold at SS (+13.6 ps) and FF
   (+3.6 ps). Both stand in `signoff/pending`. The top's sign-off of
-  route16 was still running at this commit.
+  route16 had read the same setup miss and passed electrical, crossings,
+  bench and 14 other checks, but had not ended at this commit.
 - A release: one `make signoff SIGNOFF_FLAGS=--record` from a clean
   checkout with an empty `build/`. The top's `rebuilt` check in that run
   compares against the committed views, so they must come from a run of
