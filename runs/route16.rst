@@ -211,5 +211,6 @@ rows of this record. By 02:06 these checks had ended:
 Sign-off thus reads the same miss as the final stage (-6.3 ps, one
 endpoint). The run had not ended at the commit of this record (its IR,
 mutants, routing, LVS and DRC checks were still running), so the top has
-no verdict here. The crossings check passed with the new
+no verdict here. By 02:23 exceptions, constrained, clocks, sdc, rtl,
+mutants, routing and ir had passed as well; LVS and DRC were still running. The crossings check passed with the new
 ``snapshot_sent`` crossing listed.
