@@ -104,9 +104,10 @@ $(eval $(call top_stage,5_cts,$(TOP_BUILD)/4_place.odb,cts,$(PROJECT_ROOT)/flow/
 $(eval $(call top_stage,6_route,$(TOP_BUILD)/5_cts.odb,route,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
   $(PROJECT_ROOT)/flow/sic_top/clock_detour.tcl $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 # The ECO stage repairs slews, hold and port-register skew on the routed
-# database with its own extracted parasitics.
+# database with its own extracted parasitics, and ends with threshold swaps on
+# the paths under its setup margin.
 $(eval $(call top_stage,6_eco,$(TOP_BUILD)/6_route.odb,eco,$(PROJECT_ROOT)/flow/lib/setup.tcl $(PROJECT_ROOT)/flow/lib/vt.tcl \
-  $(addprefix $(PROJECT_ROOT)/flow/sic_top/,eco_hold.tcl eco_extract.tcl eco_fanout.tcl port_taps.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/sic_top/,eco_hold.tcl eco_extract.tcl eco_fanout.tcl eco_vt.tcl port_taps.tcl) \
   $(PROJECT_ROOT)/flow/lib/eco_split.tcl $(PROJECT_ROOT)/flow/lib/eco_route.tcl \
   $(PROJECT_ROOT)/constraints/sic_top.sdc $(PARTITION_VIEW_FILES)))
 $(eval $(call top_shared_stage,6_final,$(TOP_BUILD)/6_eco.odb,final))

@@ -6,7 +6,8 @@
 # the fast corner by 26.8 ps at 119 scan-in pins of the egress records, had
 # 357 pins over the slew limit at the slow corner on the egress's select nets
 # and the halfway buffers that the placement put on them, and clocked the
-# ingress slice 54.4 ps before the mean arrival.
+# ingress slice 54.4 ps before the mean arrival. Cells on the paths under the
+# setup margin after the last reroute are then swapped for their SLVT twins.
 source flow/lib/setup.tcl
 source flow/lib/vt.tcl
 set ::clock_tree_built 1
@@ -161,4 +162,22 @@ check_placement
 source flow/lib/eco_route.tcl
 eco_detailed_route $build/reports/6_eco_drc.rpt $build/reports/6_eco_congestion.rpt 12
 source flow/sic_top/eco_hold.tcl
+
+# THRESHOLD SWAPS
+# On the rerouted top's own extraction (flow/sic_top/eco_vt.tcl).
+source flow/sic_top/eco_vt.tcl
+write_db $work/rerouted.odb
+exec env ECO_ODB=6_eco/rerouted openroad -exit -no_init -threads 1 flow/sic_top/eco_extract.tcl \
+  > $work/extract_rerouted.log 2>@1
+read_spef -corner slow $work/rerouted.spef
+read_spef -corner fast $work/rerouted.spef
+read_sdc constraints/[current_design].sdc
+set swapped [swap_slow_paths $vt_setup_margin $vt_hold_margin]
+set file [open $work/swaps.txt w]
+dict for {name master} $swapped {
+  puts $file "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $file
+puts "ECO: [dict size $swapped] cells swapped to SLVT (6_eco/swaps.txt)"
+stage_report 6_eco_vt $report_commands
 write_db $build/6_eco.odb

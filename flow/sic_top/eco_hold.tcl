@@ -10,7 +10,7 @@
 # database the hold pass alone added 57 buffers, routed 112 nets again to no
 # violation, and the final stage read hold +10.0 ps and setup +31.8 ps.
 write_db $build/6_eco_routed.odb
-exec openroad -exit -no_init -threads 1 flow/sic_top/eco_extract.tcl > $work/extract.log 2>@1
+exec env ECO_ODB=6_eco_routed openroad -exit -no_init -threads 1 flow/sic_top/eco_extract.tcl > $work/extract.log 2>@1
 read_spef -corner slow $work/6_eco_routed.spef
 read_spef -corner fast $work/6_eco_routed.spef
 read_sdc constraints/[current_design].sdc
