@@ -17,12 +17,13 @@ The three are identical files, because the kit has one set of extraction
 rules. What the ports and registers do is in the interface description,
 and the function in the specification.
 
-The block is **not signed off**: its last release is release1. Run
-route15, which is not a release, reached ``SIGNOFF PASS`` at every level,
-and ``views/`` hold its views; the section Views of run route15 gives the
-figures of those views that differ. Every other measured figure in these
-notes comes from run release1, a clean ``make signoff`` at commit 6066dec,
-unless the text names run route11. The open items are listed at the end.
+The block is **not released**: its last release is release1. Runs
+route15 and route17, neither a release, reached ``SIGNOFF PASS`` at every
+level. ``views/`` hold route17's views, which these notes were not
+measured on; the section Views of run route15 gives the figures of
+route15's views that differ from release1's. Every other measured figure
+in these notes comes from run release1, a clean ``make signoff`` at commit
+6066dec, unless the text names run route11. The open items are listed at the end.
 
 Floorplan
 ---------
@@ -558,10 +559,10 @@ The chip times scan shift as follows:
 Views of run route15
 --------------------
 
-The Liberty views in ``views/`` come from run route15 (flow of commit
-206c499, ``runs/route15.rst``); the LEF abstract and the pin maps are the
-same files as before. Route15's top sign-off (``SIGNOFF PASS``, 30 checks)
-gives these figures in place of release1's. The clock trees grew by the
+Run route15's Liberty views came from the flow of commit 206c499
+(``runs/route15.rst``); its LEF abstract and pin maps are the same files
+as route17's. Route15's top sign-off (``SIGNOFF PASS``, 30 checks) gives
+these figures in place of release1's. The clock trees grew by the
 ECO stage's padding buffers, so the insertion delay that the chip's
 interface registers must match is larger.
 
@@ -680,5 +681,5 @@ and M9 mesh leaves no free track. A corridor needs a change to the
 block's grid and a new IR run, and is to be agreed with the chip team.
 
 The release1 hand-off was written from the release1 databases. The
-committed ``views/`` hold run route15's views (see Views of run route15),
-and the items of the table above are closed in route15.
+committed ``views/`` hold run route17's views, and the items of the table
+above are closed in route15 and route17.

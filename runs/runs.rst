@@ -713,7 +713,7 @@ with taps and repair buffers, macros excluded.
      - ``route16.rst``
    * - route16
      - ``sic_top``
-     - mended handshake (commit 327990f), no ``optimize_mirroring``, from an empty build; sign-off unfinished at the record's commit
+     - mended handshake (commit 327990f), no ``optimize_mirroring``, from an empty build; sign-off stopped unfinished
      - -6.3 (final); flat -6.3
      - -6.3 (final)
      - +10.1 (final); flat +13.6 (SS), +3.6 (FF)
@@ -721,3 +721,23 @@ with taps and repair buffers, macros excluded.
      - 0 router after the ECO stage
      - not counted
      - ``route16.rst``
+   * - route17
+     - ``sic_cluster``
+     - route16's layout; sign-off again on the GDS of its last final stage: ``SIGNOFF PASS``
+     - +9.0
+     - 0
+     - +3.6
+     - not counted
+     - 0 router, DRC passes
+     - 5,963
+     - ``route17.rst``
+   * - route17
+     - ``sic_top``
+     - route16's top with the ECO stage's threshold swaps (commit 564c885, 13 cells to SLVT); sign-off ``SIGNOFF PASS``
+     - +11.0 (sign-off and final); flat +5.0
+     - 0
+     - +10.1 (sign-off, FF); flat +13.6 (SS), +3.6 (FF)
+     - not counted
+     - 0 router, DRC passes
+     - 5,115
+     - ``route17.rst``

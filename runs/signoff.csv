@@ -29,16 +29,16 @@ sic_hub,timed_endpoints,25686
 sic_hub,wire_length_um,599388
 sic_top,bench_exchange_round_trip_cycles,9
 sic_top,bench_sc_symbol_cycles,48
-sic_top,cell_area_um2,5109.58
+sic_top,cell_area_um2,5115.31
 sic_top,core_area_um2,195814
 sic_top,die_area_um2,197758
-sic_top,excepted_endpoints,256
+sic_top,excepted_endpoints,260
 sic_top,exceptions,8
-sic_top,hold_slack_ns,0.008968
+sic_top,hold_slack_ns,0.010061
 sic_top,max_delays_ns,11.017
 sic_top,period_ns,1.017
-sic_top,power_mw,190.923
-sic_top,setup_slack_ns,0.020983
-sic_top,synth_cells,26178
-sic_top,timed_endpoints,29114
-sic_top,wire_length_um,551726
+sic_top,power_mw,190.663
+sic_top,setup_slack_ns,0.011037
+sic_top,synth_cells,26136
+sic_top,timed_endpoints,29118
+sic_top,wire_length_um,506974
