@@ -19,11 +19,11 @@ and the function in the specification.
 
 The block is **not released**: its last release is release1. Runs
 route15 and route17, neither a release, reached ``SIGNOFF PASS`` at every
-level. ``views/`` hold route17's views, which these notes were not
-measured on; the section Views of run route15 gives the figures of
-route15's views that differ from release1's. Every other measured figure
-in these notes comes from run release1, a clean ``make signoff`` at commit
-6066dec, unless the text names run route11. The open items are listed at the end.
+level. ``views/`` hold route17's views; the section Views of run route17
+gives the figures of those views that differ from release1's. Every other
+measured figure in these notes comes from run release1, a clean ``make
+signoff`` at commit 6066dec, unless the text names run route11. The open
+items are listed at the end.
 
 Floorplan
 ---------
@@ -556,40 +556,42 @@ The chip times scan shift as follows:
   simulation of the routed netlists passed through all 24 chains with
   1,973 cycles in run release1, without back-annotated delays.
 
-Views of run route15
+Views of run route17
 --------------------
 
-Run route15's Liberty views came from the flow of commit 206c499
-(``runs/route15.rst``); its LEF abstract and pin maps are the same files
-as route17's. Route15's top sign-off (``SIGNOFF PASS``, 30 checks) gives
-these figures in place of release1's. The clock trees grew by the
-ECO stage's padding buffers, so the insertion delay that the chip's
-interface registers must match is larger.
+The views in ``views/`` come from run route17 (flow of commit 564c885,
+``runs/route17.rst``); the LEF abstract and the pin maps are the same
+files as route15's. Route17's top sign-off (``SIGNOFF PASS``, 30 checks)
+and ``scripts/interface_figures.tcl``, run on its database and its
+extraction one corner at a time, give these figures in place of
+release1's. The arrivals are taken without derates over the top's own
+registers, and the slacks with the SDC's 5% derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run route15, mode ``func``)
+   * - Figure (run route17, mode ``func``)
      - ``clk``
      - ``pclk``
    * - Insertion delay (mean arrival at the registers), SS / TT / FF
-     - 486.6 / 374.3 / 310.6 ps
-     - 86.4 / 62.9 / 50.6 ps
+     - 507.1 / 389.5 / 322.7 ps
+     - 86.3 / 62.0 / 48.6 ps
    * - Earliest and latest register, SS
-     - 454.1 and 516.3 ps
-     - 82.9 and 88.9 ps
+     - 459.7 and 542.3 ps
+     - 84.5 and 87.7 ps
    * - Spread over all registers, SS / TT / FF
-     - 62.2 / 57.2 / 63.9 ps
-     - 6.1 / 6.3 / 6.9 ps
+     - 82.6 / 76.2 / 82.7 ps
+     - 3.2 / 3.2 / 3.4 ps
    * - Worst port register from the mean, SS / TT / FF (limit)
-     - 32.5 / 29.9 / 33.7 ps (50.85 ps)
-     - 3.5 / 3.6 / 4.0 ps (500 ps)
+     - 37.3 / 33.6 / 34.4 ps (50.85 ps)
+     - 1.5 / 1.4 / 1.5 ps (500 ps)
    * - Worst clock pin slew at TT, both trees (limit 60 ps)
-     - 43.9 ps
-     -
+     - 31.7 ps
+     - 12.1 ps
 
-Worst slack by interface, setup at SS and hold at FF, from the path of
-each endpoint that the sign-off's timer reports (run route15):
+The earliest ``clk`` register at SS is an ingress address register and the
+latest an egress record counter. Worst slack by interface, setup at SS and
+hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -598,30 +600,31 @@ each endpoint that the sign-off's timer reports (run route15):
      - Setup at SS
      - Hold at FF
    * - Ingress
-     - +233.6 ps (to ``in_ready``); from the data pins +258.8 ps
-     - +25.1 ps
+     - +219.2 ps (to ``in_ready``); from the data pins +255.0 ps
+     - +25.2 ps
    * - Priors
-     - +173.0 ps (``prior_valid``)
-     - +13.1 ps
+     - +185.4 ps (``prior_data`` to the priors slice)
+     - +10.2 ps
    * - LLRs
-     - +21.0 ps (``llr_ready`` to the LLR output register)
-     - +15.2 ps
+     - +25.7 ps (``llr_ready`` to the LLR slice)
+     - +18.3 ps
    * - APB
-     - +4,971.4 ps
-     - +12.4 ps
+     - +5,015.3 ps
+     - +11.2 ps
    * - Scan in ``func`` mode
-     - +43.0 ps (``scan_in[7]`` to the hub)
-     - +20.1 ps
+     - +59.9 ps (``scan_in[16]`` to ``u_cluster2``)
+     - +27.0 ps
    * - ``rst_n``, ``presetn`` (recovery)
-     - +35.6 ps and +911.1 ps
+     - +58.7 ps and +918.1 ps
      -
 
-Setup and hold inside the top pass at every corner (setup +21.0 ps at SS,
-hold +9.0 ps at FF, both the worst of the block). Flat timing of both
-levels on the handed-over SDC passes with +5.7 ps setup at SS and +6.8 ps
-hold at FF. No pin is over the 320 ps slew limit, the top's static drop is
-VDD 2.19% and VSS 1.98%, and its power at TT is 190.9 mW, 173.4 mW of it in
-the five partitions (each counted with the power of its own sign-off run).
+Setup and hold inside the top pass at every corner (setup +11.0 ps at SS,
+hold +10.1 ps at FF, both the worst of the block). Flat timing of both
+levels on the handed-over SDC passes with +5.0 ps setup at SS, and hold
++13.6 ps at SS and +3.6 ps at FF. No pin is over the 320 ps slew limit,
+the top's static drop is VDD 2.19% and VSS 1.98%, and its power at TT is
+190.66 mW with the five partitions (each counted with the power of its
+own sign-off run).
 
 Estimates, open items and the run behind the figures
 ----------------------------------------------------
@@ -681,5 +684,5 @@ and M9 mesh leaves no free track. A corridor needs a change to the
 block's grid and a new IR run, and is to be agreed with the chip team.
 
 The release1 hand-off was written from the release1 databases. The
-committed ``views/`` hold run route17's views, and the items of the table
-above are closed in route15 and route17.
+committed ``views/`` hold run route17's views (see Views of run route17),
+and the items of the table above are closed in route15 and route17.

@@ -160,8 +160,20 @@ for the net of each of the clock tree's 2,745 dummy loads (``clkload*``),
 whose outputs have none, and skips them as intended. The count equals the
 dummy loads listed in the annotation report.
 
+Integration figures
+-------------------
+
+``scripts/interface_figures.tcl`` was run in OpenROAD on the top's final
+database with the sign-off's extraction, one corner a session (06:16, 2
+threads each), for the section Views of run route17 of the integration
+notes: ``clk`` insertion delay 507.1 / 389.5 / 322.7 ps at SS / TT / FF
+(mean over the top's 5,737 registers, no derates), worst port register
+37.3 ps from the mean at SS (limit 50.85 ps), worst interface setup +25.7 ps
+at SS (``llr_ready``) and hold +10.2 ps at FF (``prior_data``). Its worst
+clock pin slew at TT (31.7 ps) equals the sign-off's figure. With a SPEF
+path that does not exist it stops with ``FIGURES FAIL`` and exit code 1.
+
 Not run
 -------
 
 - The partitions were not rebuilt; their layouts are route16's.
-- The integration notes were not measured again on route17's views.

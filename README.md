@@ -48,9 +48,6 @@ Open:
 - No signal can leave the keep-out: the M8/M9 mesh leaves no legal track
   over it (see the integration notes). This needs a grid change agreed
   with the chip (`signoff/pending`).
-- The integration notes give release1's figures, with a section on what
-  differs in route15's views (clock insertion delay, interface slacks).
-  `views/` now hold route17's views, whose figures the notes do not give.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -87,7 +84,7 @@ notes are in `views/` and `doc/integration.rst`.
 | `tests/cases/` | test vectors written by the generator |
 | `constraints/` | SDC for each level, both modes |
 | `flow/` | ORFS synthesis settings and our own Tcl stages for each level |
-| `scripts/` | floorplan check, scan shift simulation, flat timing, pin map, hand-off |
+| `scripts/` | floorplan check, scan shift simulation, flat timing, interface figures of the views, pin map, hand-off |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `runs/` | run table, run records and layout pictures |
 | `views/` | the top's LEF and Liberty views and the pin maps, as handed over |
