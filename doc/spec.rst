@@ -487,7 +487,8 @@ its inverse, matched-filter half ``b mod 2`` until batch ``b-2``'s last item
 has read it. With the last item of batch ``b-2`` in slot ``n``, the half is
 released when slot ``n+2`` issues and the Gram bank when slot ``n+3`` issues.
 A configuration bank counts as drained when slot ``n+5`` issues, 80 cycles
-after the last item's command, which covers the cluster and hub pipelines. Within a burst ``in_`` takes one word a cycle. The two west
+after the last item's command, which covers the cluster and hub pipelines.
+Within a burst ``in_`` takes one word a cycle. The two west
 clusters have their own ``wr_`` buses. One shared bus crosses north of the
 hub and splits to the two east clusters.
 
@@ -527,12 +528,16 @@ the gate does not sit on the wire across the die. ``cfg_`` reaches every
 partition through one station, like ``cmd_``, and the hub's ``stat_``
 outputs pass one station on the way to the sequencer.
 
-At the pins, ``in_ready`` rises at a waiting burst 2 cycles after the
-releasing slot issues. The pin slice has then already taken the header and
-the first data word, so the burst waits at data word 1. ``prior_ready``
-rises 4 cycles after the last-iteration command reaches the hub's ports,
-or 6 when the hub's record buffer also waits for a soft-map cycle. The
-first beat of a record leaves on ``llr_`` 2 cycles after ``eg_valid``.
+A slot issues in cycle ``C-1``, when the sequencer drives ``cmd_valid``, one
+station before the partitions see it in cycle ``C`` (interface description,
+section Command timing). At the pins, ``in_ready`` rises at a waiting burst
+2 cycles after the releasing slot issues. The pin slice has then already
+taken the header and the first data word, so the burst waits at data word 1.
+``prior_ready`` rises 4 cycles after the last-iteration command reaches the
+hub's ports, or 6 when the hub's record buffer also waits for a soft-map
+cycle. At a batch's first priors beat, ``prior_ready`` rises 3 cycles after
+the slot that drains the batch's configuration bank issues. The first beat
+of a record leaves on ``llr_`` 2 cycles after ``eg_valid``.
 
 Registers and clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
